@@ -1,0 +1,220 @@
+Binnacle-CHE interface
+======================
+
+This is what you see at the ports and in the registers of one ``che``
+instance. The arithmetic behind the records is in the Binnacle-CHE
+specification.
+
+Ports
+-----
+
+=====================  =====  ======  ==========  ===========================================
+port                   dir    width   clock       use
+=====================  =====  ======  ==========  ===========================================
+``core_clk``           in     1                   core clock, 1.47 GHz
+``core_rst_n``         in     1       async       core reset, active low
+``pilot_tvalid``       in     1       core_clk    pilot stream, AXI4-Stream slave
+``pilot_tready``       out    1       core_clk
+``pilot_tdata``        in     128     core_clk    four points, point k in bits 32k+31:32k
+``pilot_tlast``        in     1       core_clk    last beat of a grid (beat 511)
+``atom_tvalid``        out    1       core_clk    atom stream, AXI4-Stream master
+``atom_tready``        in     1       core_clk
+``atom_tdata``         out    64      core_clk    one record in bits 45:0, bits 63:46 zero
+``atom_tlast``         out    1       core_clk    last record of a grid
+``ring_clk``           in     1                   register ring clock, 200 MHz
+``ring_rst_n``         in     1       async       ring reset, active low
+``ring_in_valid``      in     1       ring_clk    flit valid
+``ring_in_start``      in     1       ring_clk    flit is a packet header
+``ring_in_data``       in     16      ring_clk    flit
+``ring_out_valid``     out    1       ring_clk
+``ring_out_start``     out    1       ring_clk
+``ring_out_data``      out    16      ring_clk
+``scan_en``            in     1                   scan shift enable, 0 in normal operation
+``scan_mode``          in     1                   scan test mode, 0 in normal operation
+``scan_in``            in     16                  scan chain inputs
+``scan_out``           out    16                  scan chain outputs
+=====================  =====  ======  ==========  ===========================================
+
+Both AXI4-Stream ports follow the standard handshake: a beat moves at a rising
+edge of ``core_clk`` where valid and ready are both high, and a master holds
+its beat until it moves. ``pilot_tready`` does not wait on ``pilot_tvalid``.
+
+Pilot stream
+------------
+
+A grid is 512 beats, row by row, as the specification's section on the grid
+gives. The intake buffer holds one grid. It accepts a new grid while the core
+still processes the previous one, once the first transform pass has read the
+buffer, so ``pilot_tready`` falls only when a whole grid waits in the buffer.
+
+Framing follows ``pilot_tlast``:
+
+* A grid whose ``pilot_tlast`` comes on beat 511 is taken.
+* A ``pilot_tlast`` on any other beat ends a short grid, which is dropped.
+* Beat 511 without ``pilot_tlast`` drops the grid, and the intake discards
+  beats up to and including the next ``pilot_tlast``.
+* After a core reset the intake discards beats up to and including the next
+  ``pilot_tlast``. A single beat with ``pilot_tlast`` high is enough to
+  resynchronize it.
+
+Each dropped grid and each discarded run increments ``FRAMES_DROPPED``.
+``pilot_tready`` stays high while the intake discards.
+
+Atom stream
+-----------
+
+Each grid sends its records in the order found, with ``atom_tlast`` on the
+last. A grid in which no peak reached the threshold sends one empty record.
+
+=====  ===========================================================
+bits   field
+=====  ===========================================================
+63:46  zero
+45     empty: the grid found no atom above the threshold
+44:40  angle index
+39:37  angle offset, signed eighths from -4 to +3
+36:31  delay index
+30:28  delay offset, signed eighths from -4 to +3
+27:14  gain I, Q1.13
+13:0   gain Q, Q1.13
+=====  ===========================================================
+
+An empty record has bit 45 set and every other bit zero. A path at angle
+index i and offset o lies at i + o/8 bins. The records of a grid are written
+into one of two atom lists when the grid ends. The lists swap when the filling
+one is complete and the other has drained, so the core waits only when a whole
+grid's records are still queued behind a stalled ``atom_tready``. That wait
+reaches the pilot stream through the intake buffer.
+
+Register ring
+-------------
+
+The ring carries 16-bit flits with a valid bit and a start bit. A packet is a
+header flit (start high) followed by its data flits, all valid, with no gap.
+It ends at the first cycle whose flit is not valid or is another header. Each
+node registers every flit once, so a flit leaves one ``ring_clk`` cycle after
+it arrives.
+
+=======  ====================================================================
+bits     header field
+=======  ====================================================================
+15       served: set by the addressed node
+14:12    command: 0 write register, 1 read register, 2 write kernel word
+11:8     hop count
+7:0      register address, or kernel word address (0 to 191)
+=======  ====================================================================
+
+A node that sees a header with served clear and a hop count above zero passes
+it on with the count one lower. A count of zero addresses the node, which
+passes the header on with served set, and for a read fills the data flit that
+follows with the register's value. The four instances of the receiver are
+addressed by position, so they need no strap pins. A header with served set
+and every data flit pass unchanged.
+
+========  ==============  ==========================================
+command   length (flits)  action at the addressed node
+========  ==============  ==========================================
+0         2               write the data flit to the register
+1         2               replace the data flit with the register
+2         9               write data flits 0 to 7 (bits 15:0 first)
+                          as one 128-bit kernel table word
+========  ==============  ==========================================
+
+A write takes effect when the packet ends. A packet of the wrong length, a
+command of 3 to 7 and a kernel word address above 191 are dropped, and set
+``ERROR`` bit 1. A read of a register that is not listed returns 0. After
+``ring_rst_n`` rises, the ring's controller must leave four idle ``ring_clk``
+cycles before the next header.
+
+Registers
+---------
+
+=======  ================  ======  =======  ================================================
+addr     name              access  reset    content
+=======  ================  ======  =======  ================================================
+0x00     ``CTRL``          rw      0        bit 0 enable
+0x01     ``ATOM_COUNT``    rw      12       bits 3:0 atom count (shadow)
+0x02     ``THRESH_LO``     rw      0        threshold bits 15:0 (shadow)
+0x03     ``THRESH_HI``     rw      0        threshold bits 31:16 (shadow)
+0x04     ``COMMIT``        w               writing 1 commits the shadow count and threshold
+0x05     ``ERROR``         rw1c    0        sticky: bit 0 count refused, bit 1 packet dropped,
+                                            bit 2 kernel write refused
+0x10     ``STATUS``        r                bit 0 core in reset, bit 1 core busy, bits 3:2
+                                            stop reason of the last grid, bits 7:4 atoms of
+                                            the last grid, bit 8 committed set not yet taken
+                                            by the core
+0x11     ``FRAMES_DROPPED``  r              dropped grids and discarded runs, saturating
+0x12     ``GRIDS_DONE``    r                grids whose last record has left, wrapping
+0x13     ``BANK_CONFLICTS``  r              access groups with two words in one bank,
+                                            saturating
+0x14     ``GRID_CYCLES_LO``  r              bits 15:0 of the last grid's cycle count
+0x15     ``GRID_CYCLES_HI``  r              bits 31:16
+0x16     ``ISSUE_CYCLES_LO`` r              read-issue cycles of the last grid
+0x17     ``ISSUE_CYCLES_HI`` r
+0x18     ``LANE_POINTS_LO``  r              points moved per lane in the last grid
+0x19     ``LANE_POINTS_HI``  r
+0x1a     ``LANES``         r                lane count
+=======  ================  ======  =======  ================================================
+
+Stop reasons are 0 count, 1 threshold, 2 duplicate and 3 pivot. The count and
+threshold are written to a shadow and take effect together when ``COMMIT`` is
+written. A count of 0 or above 12 is refused: the shadow keeps its old value
+and ``ERROR`` bit 0 is set. The committed set crosses to the core, which takes
+it only between grids, so every grid runs with exactly one committed set. A
+peak is taken when its squared magnitude P = I^2 + Q^2 of Q1.15 values is at
+or above the threshold.
+
+Status reads come from a copy in the ring's clock domain that the core renews
+every few ring cycles, so it lags the core by at most 20 ``ring_clk`` cycles.
+A read of a ``_LO`` register holds the matching ``_HI`` value, which the next
+read of that ``_HI`` register returns, so the two halves belong together.
+While the core is in reset, every status register reads 0 but ``STATUS`` bit
+0, which reads 1.
+
+A kernel word write is taken only while ``CTRL`` enable is 0, the core is not
+busy and no earlier kernel write is still in flight (about 12 ``ring_clk``
+cycles); otherwise it is dropped and sets ``ERROR`` bit 2.
+
+The cycle figures are those of the acceptance measurements:
+
+* ``GRID_CYCLES`` runs from the first read of a grid's first transform pass to
+  the acceptance of its last record, both cycles counted.
+* ``ISSUE_CYCLES`` adds, over every pass and sweep of the grid, the cycles from
+  its first read to its last read, both counted.
+* ``LANE_POINTS`` is the points that those passes and sweeps read, divided by
+  the lane count. Pass efficiency is 100 ``LANE_POINTS`` / ``ISSUE_CYCLES``.
+
+Operation
+---------
+
+After both resets, load the kernel table (192 words) with enable off, write
+the atom count and threshold, write ``COMMIT``, and set enable. The core
+starts a grid when a whole grid waits in the intake buffer, enable is on and
+it holds a committed set. It takes a new committed set only between grids.
+Clearing enable lets the grid in flight finish.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously in its own
+domain. No port completes a transfer at an edge where its domain's reset is
+low: ``pilot_tready`` and ``atom_tvalid`` fall with ``core_rst_n``, and
+``ring_out_valid`` with ``ring_rst_n``.
+
+==============  ==========================================================
+reset           effect
+==============  ==========================================================
+``core_rst_n``  drops the grid in flight and the buffered one, empties both
+                atom lists, clears the status counters, and makes the intake
+                discard up to the next ``pilot_tlast``. The ring's registers
+                keep their values, and the core takes the committed set again
+                before its next grid.
+``ring_rst_n``  returns the ring's registers to their reset values and drops
+                a packet in flight. The core finishes its grid with the set
+                it holds, and the reset values then cross to it.
+==============  ==========================================================
+
+Each reset must be held low for at least 20 ns, which is four ``ring_clk``
+cycles and covers two synchronizer stages of the other domain. The two resets
+may overlap in any way. Hold ``scan_mode`` and ``scan_en`` low in normal
+operation.

@@ -1,0 +1,273 @@
+Binnacle-CHE specification
+==========================
+
+Binnacle-CHE estimates a sparse angle-delay channel for one component carrier
+of a mmWave massive-MIMO receiver. It takes one grid of least-squares pilot
+estimates (32 antenna ports by 64 pilot subcarriers), transforms it into the
+angle-delay domain with a 2D DFT, and then runs orthogonal matching pursuit.
+Each iteration finds the strongest remaining path, refines its position to an
+eighth of a bin, refits the gains of every path found so far by least squares,
+and subtracts the change from the residual grid. The search stops after the
+programmed atom count (1 to 12), or when the strongest remaining peak falls
+below the programmed threshold. One 46-bit record for each path leaves on the
+atom stream.
+
+The block is one flat hard macro (``che``) in ASAP7, closed at 680 ps on the
+core clock. Everything that the ports and registers show is in the interface
+description (Binnacle-CHE interface, all sections). This document gives the
+arithmetic that the reference model and the RTL share bit for bit, the
+processing order, the memories, the clocks and the floorplan.
+
+Number formats
+--------------
+
+A point is one complex sample of 32 bits, with I in bits 31:16 and Q in bits
+15:0, each a two's-complement Q1.15 value. Rounding is round-half-to-even
+(RNE) throughout. ``rne(v, k)`` is the integer nearest to v / 2^k with ties to
+even, and ``satN(v)`` clamps v to the N-bit signed range.
+
+Floating point is IEEE 754 binary32 with these simplifications, which the
+reference model follows:
+
+* Every operation is a fused multiply-add ``fma(a, b, c) = round(a * b + c)``,
+  computed exactly and rounded once to nearest even.
+* A zero result is +0. A result whose magnitude is below 2^-126 after rounding
+  is flushed to +0. Inputs are never subnormal, infinite or NaN.
+* A result of 2^128 or more becomes infinity of its sign. No operation in a
+  valid grid comes near that range.
+* Integer to binary32 conversion is exact then rounded to nearest even.
+* Binary32 to fixed conversion ``fix(x, f, N)`` is ``satN(rne(x * 2^f))``.
+
+Complex operations are pairs of FMAs, one on the real and one on the
+imaginary pipeline, always in this order:
+
+========================  =================================================================
+operation                 real part, imaginary part
+========================  =================================================================
+``cmac(acc, a, b)``       ``fma(-a.im, b.im, fma(a.re, b.re, acc.re))``,
+= acc + a b               ``fma(a.im, b.re, fma(a.re, b.im, acc.im))``
+``cmsub(acc, a, b)``      ``fma(a.im, b.im, fma(-a.re, b.re, acc.re))``,
+= acc - a b               ``fma(-a.im, b.re, fma(-a.re, b.im, acc.im))``
+``cmsubc(acc, a, b)``     ``fma(-a.im, b.im, fma(-a.re, b.re, acc.re))``,
+= acc - conj(a) b         ``fma(a.im, b.re, fma(-a.re, b.im, acc.im))``
+``cscale(a, r)``          ``fma(a.re, r, +0)``, ``fma(a.im, r, +0)`` with r real
+========================  =================================================================
+
+Grid and bank addressing
+------------------------
+
+The grid has 32 rows (antenna port r, angle after the transform) and 64
+columns (subcarrier c, delay after the transform). The pilot stream carries it
+row by row, four points a beat, beat b = 16 r + q holding columns 4q to 4q+3
+(point k of the beat in ``tdata[32k+31:32k]``), with ``pilot_tlast`` on beat
+511.
+
+The intake buffer is two 256x128 macros. Beat b goes to ``u_inb0`` when bit 3
+of b is 0 and to ``u_inb1`` otherwise, at word address {r, q[2:0]}.
+
+A residual word holds the two points of stored columns 2w and 2w+1 of one row
+(point 0 in bits 31:0), so a set of 1,024 words is addressed by row r (5 bits)
+and word column w (5 bits). It lies in four 256x64 banks:
+
+* bank = {r1 ^ r4 ^ w1 ^ w4, r0 ^ w0}
+* word address in the bank = {r[4:0], w[4:2]}
+
+Every access group below falls in four different banks, so no pass or sweep
+ever waits on a bank.
+
+===============================  ===========================================
+access                           words in one cycle (eight lanes)
+===============================  ===========================================
+row pass read                    row r, words w, w+1, w+16, w+17 (w even, w < 16)
+row pass write                   row r, words 4j to 4j+3
+column pass read                 word column w, rows s, s+1, s+16, s+17 (s even, s < 16)
+column pass write                word column w, rows 4j to 4j+3
+sweep read and write             word column w, rows 4g to 4g+3
+===============================  ===========================================
+
+At four lanes a cycle takes half of each group: words w and w+16 (rows s and
+s+16) for reads, two consecutive words (rows) for writes and sweeps.
+
+Transform
+---------
+
+The 2D DFT is X[a][d] = (1/2048) sum over r and c of y[r][c] e^(-2 pi j a r /
+32) e^(-2 pi j d c / 64). It runs as eleven radix-2 passes of a
+constant-geometry decimation-in-frequency FFT: six along each row (64 points,
+stages s = 0..5), then five along each column (32 points, stages s = 0..4).
+Stage s of an N-point transform maps x to y by, for k = 0 .. N/2-1:
+
+* y[2k] = sat16(rne(x[k] + x[k+N/2], 1)) for each of I and Q
+* t = x[k] - x[k+N/2] (17 bits), e = (k >> s) << s, w = W_N^e,
+  y[2k+1] = sat16(rne(t * w, 15)) for each of I and Q, the complex product
+  taken exactly.
+
+The twiddle W_64^e is {round(16384 cos(2 pi e / 64)), round(-16384 sin(2 pi e
+/ 64))}, each a 16-bit signed value with 14 fraction bits (Q2.14), so +1 is
+16384. The 32-point stages use W_64^(2e). After the eleven passes the grid is
+scaled by 1/2048 and stands in bit-reversed order on both axes: stored row s
+holds angle bitrev5(s), and stored column c holds delay bitrev6(c). The grid
+keeps that order, since every sweep writes each point back to its own
+address.
+
+The first pass reads the intake buffer and writes set A, and each later pass
+reads one set and writes the other, so the transformed grid ends in set A.
+
+Peak search
+-----------
+
+The peak search runs on the points written by the last transform pass and by
+the last update sweep of every iteration. Its measure is P = I^2 + Q^2
+(unsigned, 31 bits). It keeps the largest P with its natural index (angle a =
+bitrev5(s), delay d = bitrev6(c)). Of equal values the lowest 64 a + d wins.
+
+Refinement
+----------
+
+The refinement reads the peak's four neighbours with circular wrap: (a-1, d),
+(a+1, d), (a, d-1), (a, d+1), each at its stored address. For each axis, with
+the peak's P0 and the neighbours' P- and P+:
+
+* if P+ > P-, the side is +1 and Pn = P+, else the side is -1 and Pn = P-
+* count = the number of k in 0..3 with Pn (15 - 2k)^2 >= P0 (2k + 1)^2, so
+  the multipliers are 225:1, 169:9, 121:25 and 81:49
+* offset = side * count, from -4 to +4
+
+This is the neighbour ratio |Xn| / (|X0| + |Xn|) of a Dirichlet kernel,
+quantized to eighths without a square root or a division. A position is a
+count of eighths modulo 8N (256 for angle, 512 for delay). Its canonical form
+is an index i = ((p + 4) >> 3) mod N and an offset o = p - 8i from -4 to +3,
+so an offset of +4 becomes the next bin with -4. Kernel addresses, Gram
+differences and the duplicate test all use the canonical form.
+
+Kernels and the kernel table
+----------------------------
+
+A path with gain g at fractional angle alpha and delay tau (in bins) appears
+in the grid as g K32(alpha - a) K64(tau - d), where K_N(x) = (1/N) sum over n
+of e^(2 pi j x n / N). The kernel table holds K_N quantized to Q1.15
+(sat16(rne(32768 K))), for each canonical offset o and distance m:
+
+* angle: Ta[o][m] = K32(o/8 - m), m = 0..31
+* delay: Td[o][m] = K64(o/8 - m), m = 0..63
+
+An atom at index i and offset o reaches bin x through m = (x - i) mod N. The
+table is laid out by residue class to match the bit-reversed grid:
+
+============  =========================  ===================================
+words         address                    point k of the word
+============  =========================  ===================================
+angle         8 (o + 4) + e, e < 8       Ta[o][e + 8k]
+delay         64 + 16 (o + 4) + e, e<16  Td[o][e + 16k]
+============  =========================  ===================================
+
+Addresses 192 to 255 are not used. A sweep then reads one delay word every
+two cycles and one angle word every 32 cycles, for any atom position.
+
+Correlation sweep
+-----------------
+
+The new atom k at (ia, oa, id, od) is correlated with the residual R. For each
+stored row with angle a, ka = Ta[oa][(a - ia) mod 32], and for each point of
+the row kd = Td[od][(d - id) mod 64]:
+
+* S = sum over the row of R conj(kd), exact
+* s = rne(S, 15) per component
+* c = sum over the rows of s conj(ka), exact, in units of 2^-30
+* c_k = binary32(c * 2^-30)
+
+Both sums are exact, so their order is free.
+
+Gram entries
+------------
+
+The Gram entry between the new atom k and a held atom j is G_kj = A_k^H A_j =
+K32(Δa) K64(Δd), where Δ is the position of j minus that of k in eighths,
+modulo 8N. With Δ in canonical form (i, o), the table gives K_N(Δ) as
+T[o][(-i) mod N]. G_kj is the exact complex product of the two Q1.15 values,
+converted to binary32 at 2^-30. G_kk comes the same way from Δ = 0.
+
+Refit
+-----
+
+Iteration k (from 0) holds atoms 0..k-1 with their Cholesky rows L, the
+reciprocal diagonal r_j = 1 / L_jj, the right-hand side b, the forward result
+z and the gains x. With the new atom's c_k and Gram row:
+
+1. b_k = c_k, then for j = 0..k-1: b_k = cmac(b_k, G_kj, x_j).
+2. For j = 0..k-1, acc_j = G_kj. For m = 0..k-1 in order: L_km = cscale(acc_m,
+   r_m), then for every j in m+1..k-1: acc_j = cmsubc(acc_j, L_jm, L_km).
+3. d = Re(G_kk), then for m = 0..k-1: d = fma(-L_km.re, L_km.re, d), d =
+   fma(-L_km.im, L_km.im, d). If d is not above zero, the search stops
+   (pivot) and atom k is not taken.
+4. r_k = rsqrt(d) as below.
+5. acc = b_k, for j = 0..k-1: acc = cmsub(acc, L_kj, z_j). z_k = cscale(acc,
+   r_k).
+6. For every j in 0..k, acc_j = z_j. For m = k down to 1: x_m = cscale(acc_m,
+   r_m), then for every j < m: acc_j = cmsubc(acc_j, L_mj, x_m). Last, x_0 =
+   cscale(acc_0, r_0).
+7. The gain change of atom j is Δx_j = x_j(new) - x_j(old), each part as
+   fma(x_old, -1, x_new), with x_k(old) = +0.
+
+The order of independent operations is free, but each accumulator takes its
+terms in the order given, so the RTL and the model agree bit for bit.
+
+rsqrt(d) for a positive normal d = 2^E (1 + F / 2^23): q = E mod 2, h = (E -
+q) / 2, t = F[22:17]. The seed is y0 = S[q][t] 2^-h, with S[q][t] =
+round(512 / sqrt((1 + (t + 0.5) / 64) 2^q)) / 512 (ties cannot occur). Then
+hd = fma(d, 0.5, +0), and twice: y2 = fma(y, y, +0), u = fma(-hd, y2, 1.5), y
+= fma(y, u, +0). The result is r_k.
+
+Update sweep
+------------
+
+One update sweep for atom j (j = 0..k, in that order) follows each refit,
+unless the atom count has been reached. With dq = fix(Δx_j, 15, 18) per
+component, for each stored row (angle a) the row factor is f = sat18(rne(dq
+ka, 15)) per component, and each point of the row becomes R' = sat16(R -
+rne(f kd, 15)) per component, with ka and kd as in the correlation sweep for
+atom j's position. The peak search runs on the last update sweep of the
+iteration.
+
+Iteration and stopping
+----------------------
+
+======  ===================================================================
+step    action
+======  ===================================================================
+1       Take the peak from the last search. If P is below the threshold,
+        stop (threshold).
+2       Refine the peak to a canonical position.
+3       If the position equals a held atom's, stop (duplicate).
+4       Run the correlation sweep for c_k.
+5       Refit. A pivot not above zero stops the search (pivot).
+6       Take atom k. If k + 1 equals the atom count, stop (count).
+7       Run the update sweeps for atoms 0..k, then go to step 1.
+======  ===================================================================
+
+The records are the taken atoms in the order found, each with its final gain
+fix(x_j, 13, 14) per component. A grid in which no atom is taken sends one
+empty record.
+
+Cycle budget
+------------
+
+A pass or sweep moves eight points a cycle (four at ``LANES = 4``) through
+address register, macro read, read register, read crossbar, lane stages,
+write crossbar, write register and macro write. From a bank read to the
+updated point's write takes at most 11 cycles, and sweeps are chained on that
+fixed turnaround, so a sweep costs 2048 / LANES + 11 cycles.
+
+======================================  =====  ======  ======
+step                                    count  cycles  total
+======================================  =====  ======  ======
+transform passes                        11     267     2,937
+refinements                             12     30      360
+correlation sweeps                      12     267     3,204
+refits                                  12     300     3,600
+update sweeps (1 + 2 + ... + 11)        66     267     17,622
+record writes and drain                 1      40      40
+total at ``LANES = 8``                                 27,763
+======================================  =====  ======  ======
+
+The limit is 32,000 cycles at eight lanes, measured as ``grid_cycles``.
