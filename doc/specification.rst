@@ -136,8 +136,8 @@ the peak's P0 and the neighbours' P- and P+:
 This is the neighbour ratio |Xn| / (|X0| + |Xn|) of a Dirichlet kernel,
 quantized to eighths without a square root or a division. A position is a
 count of eighths modulo 8N (256 for angle, 512 for delay). Its canonical form
-is an index i = ((p + 4) >> 3) mod N and an offset o = p - 8i from -4 to +3,
-so an offset of +4 becomes the next bin with -4. Kernel addresses, Gram
+is an index i = ((p + 4) >> 3) mod N and an offset o = ((p + 4) mod 8) - 4,
+from -4 to +3, so an offset of +4 becomes the next bin with -4. Kernel addresses, Gram
 differences and the duplicate test all use the canonical form.
 
 Kernels and the kernel table
@@ -271,3 +271,69 @@ total at ``LANES = 8``                                 27,763
 ======================================  =====  ======  ======
 
 The limit is 32,000 cycles at eight lanes, measured as ``grid_cycles``.
+
+Memories
+--------
+
+Every macro is single-ported and takes one access a cycle. Read data leaves
+the macro about 240 ps after the clock edge at SS (218 ps in its typical-only
+Liberty, plus the 10% derate that sign-off adds), so each read is captured in
+a register next to the macro with no logic in front, and each address, data
+and write enable comes from a register next to the macro.
+
+=================================  ================  ===========================
+instances                          macro             use
+=================================  ================  ===========================
+``u_res_a0`` .. ``u_res_a3``       fakeram_256x64    residual set A
+``u_res_b0`` .. ``u_res_b3``       fakeram_256x64    residual set B
+``u_inb0``, ``u_inb1``             fakeram_256x128   intake buffer
+``u_ktab``                         fakeram_256x128   kernel table
+``u_gram``                         fakeram7_128x64   Gram and Cholesky store
+``u_alist0``, ``u_alist1``         fakeram_32x46     atom lists
+=================================  ================  ===========================
+
+The kit's behavioural models OR each write into the old word, and
+fakeram7_128x64 has none, so the project's own models in ``tb/models`` stand
+for every macro in simulation and at sign-off.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (1.47 GHz) clocks everything but the ring node, which runs on
+``ring_clk`` (200 MHz). The two are asynchronous. Every signal that crosses
+goes through a two-stage synchronizer (``che_sync``), and data that crosses
+with it is held stable from before the request until after the
+acknowledgement, so the receiving side never samples a changing word.
+
+======================  ==============================================
+crossing                scheme
+======================  ==============================================
+enable, ring to core    level through a synchronizer
+committed set           request and acknowledge, data held
+kernel word             request and acknowledge, data held
+status mirror           free-running request and acknowledge, data held
+core reset state        level through a synchronizer
+======================  ==============================================
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its own domain (``che_reset_sync``). Every other register
+resets synchronously, because no ASAP7 scan flop has an asynchronous reset.
+The synchronizer's output falls with the pin and also gates ``pilot_tready``,
+``atom_tvalid`` and ``ring_out_valid``, so that no transfer completes at the
+first edge of a reset. Clock gates (``che_clock_gate``) are forced open while
+their domain's reset is asserted, so that registers behind a closed gate still
+take their synchronous reset. A reset of 20 ns gives every register at least
+13 core edges and four ring edges, which covers the two synchronizer stages
+of the other domain and one handshake step.
+
+Scan and modes
+--------------
+
+The design is full scan with mux-D scan flops, stitched by location after
+global placement: 15 chains on ``core_clk`` and one on ``ring_clk``, so that no
+chain crosses a domain. The reset synchronizers' flops, which have an
+asynchronous reset, stay out of the chains. In mode ``shift`` both clock pins
+run at 200 MHz and ``scan_en`` and ``scan_mode`` are held at 1 by case
+analysis. In mode ``func`` both are held at 0. ``scan_mode`` also bypasses the
+reset synchronizers. The flow's own constraints leave ``scan_en`` free, so
+that hold repair sees the shift paths.
