@@ -77,6 +77,9 @@ def case_list():
     # two equal paths 0.6 bin apart
     cases.append(("close_paths", [(12.0, 20.0, 0.4 + 0j), (12.6, 20.0, 0.4 + 0j)], 2, 10000, 0.0))
 
+    # two equal paths 1.5 bins apart, which the search resolves
+    cases.append(("near_paths", [(12.0, 20.0, 0.4 + 0j), (13.5, 20.0, 0.4 + 0j)], 2, 10000, 0.0))
+
     # workload grid
     rng = random.Random(1201)
     paths = random_paths(rng, 12, 0.055, 0.075, 4.0)
@@ -86,6 +89,9 @@ def case_list():
     paths = [(4.0, 50.0, 0.3 + 0j), (20.25, 8.0, 0.1 - 0.15j), (27.5, 33.0, -0.12 + 0j),
              (9.0, 22.0, 0.02j), (15.0, 60.0, 0.015 + 0j)]
     cases.append(("threshold_stop", paths, 12, 1000000, 0.0))
+
+    # same grid under a second committed set, for configuration changes at grid start
+    cases.append(("threshold_stop_alt", paths, 2, 50000, 0.0))
 
     # all-zero grid
     cases.append(("all_zero", [], 12, 1, 0.0))
