@@ -57,7 +57,9 @@ Framing follows ``pilot_tlast``:
   ``pilot_tlast``. A single beat with ``pilot_tlast`` high is enough to
   resynchronize it.
 
-Each dropped grid and each discarded run increments ``FRAMES_DROPPED``.
+Each dropped grid and each discarded run increments ``FRAMES_DROPPED``, so a
+grid that reaches beat 511 without ``pilot_tlast`` counts twice, once for the
+grid and once for the run discarded after it.
 ``pilot_tready`` stays high while the intake discards.
 
 Atom stream
@@ -133,7 +135,7 @@ Registers
 addr     name              access  reset    content
 =======  ================  ======  =======  ================================================
 0x00     ``CTRL``          rw      0        bit 0 enable
-0x01     ``ATOM_COUNT``    rw      12       bits 3:0 atom count (shadow)
+0x01     ``ATOM_COUNT``    rw      12       bits 3:0 atom count (shadow), bits 15:4 ignored
 0x02     ``THRESH_LO``     rw      0        threshold bits 15:0 (shadow)
 0x03     ``THRESH_HI``     rw      0        threshold bits 31:16 (shadow)
 0x04     ``COMMIT``        w               writing 1 commits the shadow count and threshold
@@ -168,11 +170,13 @@ Status reads come from a copy in the ring's clock domain that the core renews
 every few ring cycles, so it lags the core by at most 20 ``ring_clk`` cycles.
 A read of a ``_LO`` register holds the matching ``_HI`` value, which the next
 read of that ``_HI`` register returns, so the two halves belong together.
-While the core is in reset, every status register reads 0 but ``STATUS`` bit
-0, which reads 1.
+While the core is in reset, every status register but ``LANES`` reads 0, and
+``STATUS`` bit 0 reads 1. ``STATUS`` bit 8 clears when the core's side of the
+crossing has copied the committed set, which the sequencer then applies at
+the next grid start.
 
 A kernel word write is taken only while ``CTRL`` enable is 0, the core is not
-busy and no earlier kernel write is still in flight (about 12 ``ring_clk``
+busy and no earlier kernel write is still in flight (five to seven ``ring_clk``
 cycles); otherwise it is dropped and sets ``ERROR`` bit 2.
 
 The cycle figures are those of the acceptance measurements:

@@ -1,0 +1,18 @@
+// Model of ICGx1_ASAP7_75t_L
+module ICGx1_ASAP7_75t_L (
+  input CLK,
+  input ENA,
+  input SE,
+  output GCLK
+);
+
+  reg enable_latched;
+
+  // hold the enable while the clock is high
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched <= ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

@@ -1,0 +1,22 @@
+// Model of fakeram7_128x64
+module fakeram7_128x64 (
+  input clk,
+  output reg [63:0] rd_out,
+  input we_in,
+  input ce_in,
+  input [6:0] addr_in,
+  input [63:0] wd_in
+);
+
+  reg [63:0] memory [0:127];
+
+  // read the old word, then write it
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
