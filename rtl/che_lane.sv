@@ -1,0 +1,227 @@
+// Butterfly and kernel lane
+module che_lane #(
+  parameter bit ODD = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic active,
+  input  logic [1:0] op,
+  input  logic [31:0] a,
+  input  logic [31:0] b,
+  input  logic [31:0] coef,
+  input  logic [35:0] factor,
+  output logic [31:0] y,
+  output logic [31:0] power,
+  output logic signed [34:0] product_re,
+  output logic signed [34:0] product_im
+);
+
+  localparam logic [1:0] OP_TRANSFORM = 2'd0;
+  localparam logic [1:0] OP_UPDATE = 2'd1;
+  localparam logic [1:0] OP_CORRELATE = 2'd2;
+
+  function automatic logic [15:0] saturate16(input logic signed [20:0] value);
+    if (value > 21'sd32767) begin
+      saturate16 = 16'h7fff;
+    end else if (value < -21'sd32768) begin
+      saturate16 = 16'h8000;
+    end else begin
+      saturate16 = value[15:0];
+    end
+  endfunction
+
+  // Round a 35-bit product half to even at bit 15
+  function automatic logic signed [19:0] round15(input logic signed [34:0] value);
+    logic up;
+    up = value[14] & (value[15] | (|value[13:0]));
+    round15 = signed'(value[34:15]) + 20'(up);
+  endfunction
+
+  // Subtract the rounded product from a point component in one adder
+  function automatic logic [15:0] subtract_round15(input logic signed [15:0] point, input logic signed [34:0] value);
+    logic up;
+    logic signed [20:0] difference;
+    up = value[14] & (value[15] | (|value[13:0]));
+    difference = 21'(point) + ~21'(signed'(value[34:15])) + 21'(!up);
+    subtract_round15 = saturate16(difference);
+  endfunction
+
+  function automatic logic [15:0] half_round(input logic signed [16:0] value);
+    logic up;
+    logic signed [20:0] rounded;
+    up = value[0] & value[1];
+    rounded = 21'(signed'(value[16:1])) + 21'(up);
+    half_round = saturate16(rounded);
+  endfunction
+
+  // Stop the lane clock while no point is in flight
+  logic lane_clk;
+
+  che_clock_gate u_clock_gate (
+    .clk(clk),
+    .en(active | !rst_n),
+    .test_en(scan_en),
+    .gclk(lane_clk)
+  );
+
+  logic signed [15:0] a_re;
+  logic signed [15:0] a_im;
+  logic signed [15:0] b_re;
+  logic signed [15:0] b_im;
+
+  assign a_re = a[31:16];
+  assign a_im = a[15:0];
+  assign b_re = b[31:16];
+  assign b_im = b[15:0];
+
+  // Select the operands
+  logic [1:0] op1;
+  logic [31:0] point1;
+  logic signed [16:0] sum1_re;
+  logic signed [16:0] sum1_im;
+  logic signed [17:0] x1_re;
+  logic signed [17:0] x1_im;
+  logic signed [15:0] c1_re;
+  logic signed [15:0] c1_im;
+
+  always_ff @(posedge lane_clk) begin
+    op1 <= op;
+    point1 <= a;
+    sum1_re <= 17'(a_re) + 17'(b_re);
+    sum1_im <= 17'(a_im) + 17'(b_im);
+    c1_re <= coef[31:16];
+    c1_im <= coef[15:0];
+    case (op)
+      OP_UPDATE: begin
+        x1_re <= factor[35:18];
+        x1_im <= factor[17:0];
+      end
+      OP_TRANSFORM: begin
+        x1_re <= 18'(a_re) - 18'(b_re);
+        x1_im <= 18'(a_im) - 18'(b_im);
+      end
+      default: begin
+        x1_re <= 18'(a_re);
+        x1_im <= 18'(a_im);
+      end
+    endcase
+  end
+
+  // Form the partial products, each coefficient split into a low and a high byte
+  logic [1:0] op2;
+  logic [31:0] point2;
+  logic signed [16:0] sum2_re;
+  logic signed [16:0] sum2_im;
+  logic signed [26:0] low_rr;
+  logic signed [26:0] low_ii;
+  logic signed [26:0] low_ri;
+  logic signed [26:0] low_ir;
+  logic signed [25:0] high_rr;
+  logic signed [25:0] high_ii;
+  logic signed [25:0] high_ri;
+  logic signed [25:0] high_ir;
+  logic signed [8:0] c1_re_low;
+  logic signed [8:0] c1_im_low;
+  logic signed [7:0] c1_re_high;
+  logic signed [7:0] c1_im_high;
+
+  assign c1_re_low = {1'b0, c1_re[7:0]};
+  assign c1_im_low = {1'b0, c1_im[7:0]};
+  assign c1_re_high = c1_re[15:8];
+  assign c1_im_high = c1_im[15:8];
+
+  always_ff @(posedge lane_clk) begin
+    op2 <= op1;
+    point2 <= point1;
+    sum2_re <= sum1_re;
+    sum2_im <= sum1_im;
+    low_rr <= x1_re * c1_re_low;
+    low_ii <= x1_im * c1_im_low;
+    low_ri <= x1_re * c1_im_low;
+    low_ir <= x1_im * c1_re_low;
+    high_rr <= x1_re * c1_re_high;
+    high_ii <= x1_im * c1_im_high;
+    high_ri <= x1_re * c1_im_high;
+    high_ir <= x1_im * c1_re_high;
+  end
+
+  // Join the two halves of each product
+  logic [1:0] op3;
+  logic [31:0] point3;
+  logic signed [16:0] sum3_re;
+  logic signed [16:0] sum3_im;
+  logic signed [33:0] product_rr;
+  logic signed [33:0] product_ii;
+  logic signed [33:0] product_ri;
+  logic signed [33:0] product_ir;
+
+  always_ff @(posedge lane_clk) begin
+    op3 <= op2;
+    point3 <= point2;
+    sum3_re <= sum2_re;
+    sum3_im <= sum2_im;
+    product_rr <= 34'(low_rr) + (34'(high_rr) <<< 8);
+    product_ii <= 34'(low_ii) + (34'(high_ii) <<< 8);
+    product_ri <= 34'(low_ri) + (34'(high_ri) <<< 8);
+    product_ir <= 34'(low_ir) + (34'(high_ir) <<< 8);
+  end
+
+  // Add the complex parts, with the coefficient conjugated for a correlation
+  logic [1:0] op4;
+  logic [31:0] point4;
+  logic signed [16:0] sum4_re;
+  logic signed [16:0] sum4_im;
+
+  always_ff @(posedge lane_clk) begin
+    op4 <= op3;
+    point4 <= point3;
+    sum4_re <= sum3_re;
+    sum4_im <= sum3_im;
+    if (op3 == OP_CORRELATE) begin
+      product_re <= 35'(product_rr) + 35'(product_ii);
+      product_im <= 35'(product_ir) - 35'(product_ri);
+    end else begin
+      product_re <= 35'(product_rr) - 35'(product_ii);
+      product_im <= 35'(product_ri) + 35'(product_ir);
+    end
+  end
+
+  // Round and saturate
+  always_ff @(posedge lane_clk) begin
+    case (op4)
+      OP_TRANSFORM: begin
+        if (ODD) begin
+          y <= {saturate16(21'(round15(product_re))), saturate16(21'(round15(product_im)))};
+        end else begin
+          y <= {half_round(sum4_re), half_round(sum4_im)};
+        end
+      end
+      OP_UPDATE: begin
+        y <= {subtract_round15(point4[31:16], product_re), subtract_round15(point4[15:0], product_im)};
+      end
+      default: begin
+        y <= point4;
+      end
+    endcase
+  end
+
+  // Squared magnitude for the peak search
+  logic signed [15:0] y_re;
+  logic signed [15:0] y_im;
+  logic [31:0] square_re;
+  logic [31:0] square_im;
+
+  assign y_re = y[31:16];
+  assign y_im = y[15:0];
+
+  always_ff @(posedge lane_clk) begin
+    square_re <= y_re * y_re;
+    square_im <= y_im * y_im;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    power <= square_re + square_im;
+  end
+
+endmodule
