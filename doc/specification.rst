@@ -118,7 +118,7 @@ Peak search
 
 The peak search runs on the points written by the last transform pass and by
 the last update sweep of every iteration. Its measure is P = I^2 + Q^2
-(unsigned, 31 bits). It keeps the largest P with its natural index (angle a =
+(unsigned, 32 bits, since two components of -32768 give 2^31). It keeps the largest P with its natural index (angle a =
 bitrev5(s), delay d = bitrev6(c)). Of equal values the lowest 64 a + d wins.
 
 Refinement

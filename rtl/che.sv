@@ -1,6 +1,6 @@
 // Binnacle-CHE top
 module che #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic core_clk,
   input  logic core_rst_n,

@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was read against the statement of work by reviewers who had no part
+in writing it. Each row is a fault that they showed with a concrete case, and
+every fix is folded into the Binnacle-CHE specification. The last column
+names the test or run that covers the row. Where that test has not passed yet,
+the README and ``signoff/pending`` say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR1
+     - The constant-geometry passes leave the grid bit-reversed on both axes.
+       With the kernel in natural order a sweep needs delay words 0 and 8 in
+       one cycle, so sweeps run at half rate (about 48,900 cycles a grid), and
+       a path at angle 1, delay 1 is reported as (16, 32).
+     - serious
+     - The grid stays bit-reversed. The peak search reports natural indices
+       with ties in natural order, the refinement finds neighbours through the
+       bit reversal, and the kernel table is laid out by residue class.
+     - ``model/test_model.py`` traces the table reads of every sweep for every
+       position and offset. Bench run ``test=paths`` checks single paths at
+       (1, 1) and (3, 37).
+   * - DR2
+     - Nothing forms the right-hand side A^H y. Two equal paths 0.6 bin apart
+       come out with gains 1.5 and 0.
+     - serious
+     - b_k = c_k + sum over j < k of G_kj x_j, formed before the Cholesky row
+       is built.
+     - Case ``close_pair`` in ``test=paths``, gains compared with the model,
+       and the model's gains with a float64 least-squares solution.
+   * - DR3
+     - An offset range of -4 to +3 cannot reach a path at angle 5.47, whose
+       nearest eighth is +4, which leaves 0.095 bin of error.
+     - moderate
+     - The refinement gives -4 to +4, and +4 is written as the next bin with
+       -4, one canonical form for every use.
+     - Cases at angles 5.47 and 31.47 in ``test=paths`` (index 6 and 0,
+       offset -4), and the same check in ``model/test_model.py``.
+   * - DR4
+     - Whole-sweep efficiency is 95.9%, below the 100% goal, and a design with
+       no stall path reads 100% by construction, so a conflict never shows.
+       Timed from its first beat, a grid behind a busy core reads 57,700
+       cycles.
+     - moderate
+     - Efficiency counts read-issue cycles only, grid cycles run from the
+       first read of the first pass to the last record, and a conflict
+       counter feeds ``bank_conflicts``.
+     - ``test=workload`` prints all three figures. ``model/test_model.py``
+       shows that a bank function without r4 causes conflicts.
+   * - DR5
+     - A clock gate closed when a reset starts leaves its registers without an
+       edge, so they keep a random state after the synchronous reset.
+     - serious
+     - Every clock gate is forced open while its domain's reset is asserted,
+       and the minimum reset length gives every gated register at least two
+       edges.
+     - ``tests/xprop`` four-state run from X with both resets at their
+       minimum length, and ``test=resets`` from random start states.
+   * - DR6
+     - The core samples count and threshold straight from the ring domain, so
+       a change at grid start can be taken half old and half new, and a count
+       of 13 overruns the Gram store.
+     - serious
+     - Counts of 0 and above 12 are refused with a sticky error, count and
+       threshold are committed together from a shadow and cross by request
+       and acknowledge, and the core takes them only between grids.
+     - ``test=config`` lands commits in every core cycle around a grid start
+       and checks for exactly the old or the new set. ``test=ring`` writes 0,
+       13 and 15.
+   * - DR7
+     - A ring reset in the middle of a packet passes on its first flits, and
+       the next node decodes the tail as a header. A status read through a
+       handshake misses its data slot.
+     - serious
+     - Headers carry a start bit, a packet of the wrong length is dropped with
+       a sticky error, the controller waits four idle cycles after a ring
+       reset, and reads come from a ring-domain mirror.
+     - ``test=ring`` cuts a packet with a ring reset at every flit position,
+       sends a header right after the idle cycles, and reads back to back and
+       during a core reset.
+   * - DR8
+     - A core reset at beat 200 makes the intake count beats 201 to 511 as a
+       new grid. A registered ``pilot_tready`` still reads 1 at the first edge
+       of an asynchronous reset, so a beat is lost.
+     - serious
+     - The intake frames grids by ``pilot_tlast`` and discards up to the next
+       one after a reset or a framing error. The synchronizer output gates
+       ``pilot_tready``, ``atom_tvalid`` and ``ring_out_valid``.
+     - ``test=framing`` with a core reset at beat 200 and ``pilot_tlast`` at
+       beats 300, 600 and missing, each followed by a checked grid, and a
+       bench assertion that no transfer completes while its reset is low.
+   * - DR9
+     - The 32,000-cycle goal holds for any lane count, but four lanes need
+       about 50,500 cycles.
+     - serious
+     - The goal holds for eight lanes. A move to four lanes needs the goal set
+       again at 56,000 cycles first.
+     - The first synthesis's cell count and the lane decision in ``runs/``.
+   * - DR10
+     - No lane can be within 60 um of every bank pin, so the end lanes sit
+       about 180 um from the far banks.
+     - serious
+     - Each crossbar stage is budgeted at 200 um of buffered wire register to
+       register, macro pin edges face channels of at least 14 um that hold
+       their own registers, and the block is four face-to-face pairs in a 2
+       by 2 block with the lanes around it.
+     - ``tests/flow/xbar_distance.tcl`` after global placement reports every
+       crossbar path's distance and the lanes' density.
+   * - DR11
+     - With five-stage FMA pipelines, sums that wait on their own results make
+       the refits about 8,200 cycles, and a grid about 32,300.
+     - serious
+     - The refit schedule interleaves independent rows and partial sums, so
+       the k-th refit's dependent chain is about 6k + 5 latencies.
+     - The workload's ``grid_cycles`` and the model's schedule estimate.
+   * - DR12
+     - With ``scan_en`` held at 1 in the flow, shift paths are never
+       hold-repaired, while sign-off times them.
+     - moderate
+     - The flow's own SDC leaves ``scan_en`` free, and only the sign-off
+       modes hold it by case analysis.
+     - Hold at FF in mode ``shift`` in the sign-off run.
+   * - DR13
+     - The locked cell ceiling of 170,000 lets the size check pass 255,000
+       cells, while sign-off fits about 110,000 on this machine.
+     - moderate
+     - No change. The project's own cell count holds the design to the plan
+       through ``LANES``.
+     - The cell count after each synthesis, in ``runs/``.
+   * - DR14
+     - The 380 ps insertion and 60 ps skew targets are not among the locked
+       limits.
+     - moderate
+     - No change. The project's own clock script measures both at every
+       corner, counting the macros' clock pins.
+     - ``tests/flow/clock_tree.tcl`` on every routed layout.
