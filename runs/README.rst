@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis that decided something. The
+record named in the last column gives the cause and the fix. Slack figures are
+in picoseconds at the slow corner (SS, 0.63 V, 100 C) unless a row says
+otherwise. A dash marks a figure that the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - s1, ``LANES = 8``
+     - synthesis
+     - -259 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 106,375
+     - 25,812
+     - ``s1_first_synthesis.rst``
+   * - s1, ``LANES = 4``
+     - synthesis
+     - -320 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 76,668
+     - 21,625
+     - ``s1_first_synthesis.rst``
