@@ -212,7 +212,9 @@ reset           effect
                 atom lists, clears the status counters, and makes the intake
                 discard up to the next ``pilot_tlast``. The ring's registers
                 keep their values, and the core takes the committed set again
-                before its next grid.
+                before its next grid. A kernel word whose write is in flight
+                when the reset starts may or may not be written, so load the
+                table again after a reset that cut a load.
 ``ring_rst_n``  returns the ring's registers to their reset values and drops
                 a packet in flight. The core finishes its grid with the set
                 it holds, and the reset values then cross to it.

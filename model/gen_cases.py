@@ -96,6 +96,12 @@ def case_list():
     # all-zero grid
     cases.append(("all_zero", [], 12, 1, 0.0))
 
+    # two strong paths under a low threshold, so the search keeps taking atoms beside them and the
+    # refit works on a nearly singular Gram matrix, which magnifies an error in the last place
+    for name, paths in (("strong_pair_a", [(28.36, 33.12, -0.2210 - 0.2151j), (20.61, 45.62, 0.2671 - 0.1525j)]),
+                        ("strong_pair_b", [(2.55, 35.39, -0.0181 + 0.4180j), (4.27, 5.67, -0.1899 - 0.3158j)])):
+        cases.append((name, paths, 12, 2000, 0.002))
+
     # random grids with noise
     for name, seed in (("random_a", 3101), ("random_b", 3102), ("random_c", 3103)):
         rng = random.Random(seed)

@@ -71,6 +71,7 @@ module che_tb;
   wire ring_out_valid;
   wire ring_out_start;
   wire [15:0] ring_out_data;
+  logic scan_mode = 1'b0;
   wire [15:0] scan_out;
 
   che dut (
@@ -93,7 +94,7 @@ module che_tb;
     .ring_out_start(ring_out_start),
     .ring_out_data(ring_out_data),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out)
   );
@@ -832,6 +833,46 @@ module che_tb;
     if (value !== wanted) fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, wanted));
   endtask
 
+  // Read two registers in turn, back to back with no idle flit, and check every answer
+  task automatic read_burst(logic [7:0] first, logic [7:0] second, int reads, logic [15:0] wanted, string what);
+    logic [15:0] value;
+    logic [7:0] address;
+    ring_acquire();
+    ring_responses.delete();
+    for (int i = 0; i < reads; i++) begin
+      ring_flit(1'b1, 1'b1, header(CMD_READ, i % 2 == 0 ? first : second));
+      ring_flit(1'b1, 1'b0, 16'($urandom));
+    end
+    ring_idle(1);
+    for (int i = 0; i < reads; i++) begin
+      address = i % 2 == 0 ? first : second;
+      take_response(address, value);
+      if (value !== wanted)
+        fail($sformatf("%s: read %0d of register %h gave %h, expected %h", what, i, address, value, wanted));
+    end
+    ring_release();
+  endtask
+
+  // Core reset of the minimum length that sets scan_mode while the pin is low
+  task automatic core_reset_to_mode(bit mode);
+    real start;
+    int waited;
+    core_early_point();
+    start = $realtime;
+    assert_core_reset();
+    @(negedge core_clk);
+    scan_mode = mode;
+    release_core_reset(start);
+    waited = 0;
+    while (pilot_tready !== 1'b1 && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (pilot_tready !== 1'b1)
+      abort_run($sformatf("pilot_tready still low 100 cycles after a core reset with scan_mode %0d", mode));
+    send_sync_beat();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Bring-up
 
@@ -986,13 +1027,14 @@ module che_tb;
   endtask
 
   task automatic test_paths();
-    string names [6];
+    string names [8];
     int slot;
-    names = '{"single_1_1", "single_3_37", "angle_5_47", "angle_31_47", "close_paths", "near_paths"};
+    names = '{"single_1_1", "single_3_37", "angle_5_47", "angle_31_47", "close_paths", "near_paths",
+              "strong_pair_a", "strong_pair_b"};
     foreach (names[i]) void'(load_case(names[i]));
     bring_up();
     enable_core();
-    for (slot = 0; slot < 6; slot++) begin
+    for (slot = 0; slot < 8; slot++) begin
       queue_grid(slot);
       run_sequence();
       check_grid_status(expected_count[slot], config_stop[slot], slot_name[slot]);
@@ -1392,7 +1434,7 @@ module che_tb;
         start = $realtime;
         assert_core_reset();
         wait (reads_done);
-        release_core_reset(start);
+        release_core_reset(start, 30.0 * RING_PERIOD_NS);
         pilot_beat({4{32'($urandom)}}, 1'b1, sync_moved);
       end
       begin
@@ -1408,6 +1450,10 @@ module che_tb;
         check_reg(REG_CTRL, 16'h0001, "core in reset");
         check_reg(REG_ATOM_COUNT, 16'(config_count[slot]), "core in reset");
         reads_done = 1'b1;
+
+        // The values from before the reset are more than 20 ring cycles old, so no read may show them
+        while (core_rst_n !== 1'b1) @(negedge ring_clk);
+        read_burst(REG_GRIDS_DONE, REG_GRID_CYCLES_LO, 16, 16'h0000, "right after the core reset");
       end
     join
     settle_status();
@@ -1620,6 +1666,38 @@ module che_tb;
     queue_grid(slot);
     run_sequence();
     check_grid_status(expected_count[slot], config_stop[slot], "after both resets");
+
+    // Core reset one to four cycles after the last record moves; the counters must clear
+    delay = $urandom_range(3);
+    note($sformatf("core reset %0d cycles after the last record", delay + 1));
+    epoch = grids_checked;
+    expect_grid(slot);
+    send_grid(slot);
+    wait (grids_checked > epoch);
+    repeat (delay) @(negedge core_clk);
+    pulse_core_reset();
+    settle_status();
+    check_reg(REG_GRIDS_DONE, 16'h0000, "core reset after the last record");
+    check_reg(REG_GRID_CYCLES_LO, 16'h0000, "core reset after the last record");
+    check_reg(REG_GRID_CYCLES_HI, 16'h0000, "core reset after the last record");
+
+    // Scan mode hands both reset pins straight to the design, which must still reset and run
+    note("core reset, grid and ring reset with scan_mode high");
+    core_reset_to_mode(1'b1);
+    queue_grid(slot);
+    run_sequence();
+    check_grid_status(expected_count[slot], config_stop[slot], "with scan_mode high");
+    ring_reset_in_traffic();
+    first_read(REG_ATOM_COUNT, 16'd12, "first header after a ring reset with scan_mode high");
+    ring_release();
+    set_config(config_count[slot], config_threshold[slot]);
+    enable_core();
+
+    // Return to functional mode inside a core reset
+    core_reset_to_mode(1'b0);
+    queue_grid(slot);
+    run_sequence();
+    check_grid_status(expected_count[slot], config_stop[slot], "after scan_mode returns low");
   endtask
 
   // ---------------------------------------------------------------------------
