@@ -134,6 +134,13 @@ set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks 
 # Drop their hold check, since the clocks have no phase relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
+if {$che_mode eq "flow"} {
+    # Leave the scan enable's paths into the ring domain out of the flow's crossing bound. Its input delay
+    # counts from the core clock's mean arrival, so the bound cannot hold, and sign-off never times these
+    # paths, because every sign-off mode holds scan_en by case analysis.
+    set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
+
 # Resets
 # Bound core_rst_n at one core period. It is asserted asynchronously, clears the two synchronizer stages
 # directly and gates pilot_tready and atom_tvalid. It is held for at least 20 ns, so one cycle is enough
