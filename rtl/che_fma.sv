@@ -126,14 +126,17 @@ module che_fma (
     end
   end
 
-  logic [74:0] s4_normal;
+  logic [74:0] s4_coarse;
+  logic [2:0]  s4_fine;
   logic        s4_sticky;
   logic        s4_sign;
   logic        s4_zero;
   logic signed [10:0] s4_exponent;
 
+  // Shift by whole bytes here and by the remaining bits in the round stage, which has time to spare
   always_ff @(posedge clk) begin
-    s4_normal <= s3_magnitude << leading_zeros;
+    s4_coarse <= s3_magnitude << {leading_zeros[6:3], 3'b000};
+    s4_fine <= leading_zeros[2:0];
     s4_sticky <= s3_sticky;
     s4_sign <= s3_sign;
     s4_zero <= (s3_magnitude == 75'd0);
@@ -141,11 +144,14 @@ module che_fma (
   end
 
   // Round, flush and saturate (stage 5)
+  logic [74:0] s4_normal;
   logic        guard;
   logic        sticky;
   logic        round_up;
   logic [23:0] rounded;
   logic signed [10:0] final_exponent;
+
+  assign s4_normal = s4_coarse << s4_fine;
 
   // A carry out of the significand leaves the leading bit clear and the fraction zero
   assign guard = s4_normal[50];

@@ -68,7 +68,13 @@ module che_refit (
 
   refit_state_t state;
   logic [3:0]   k_now;
-  logic [3:0]   atom_count;
+  logic [6:0]   k_row;
+  logic [6:0]   k_diagonal;
+  logic [ATOMS-1:0] below_k;
+  logic [ATOMS-1:0] up_to_k;
+  logic [ATOMS-1:0] held;
+  logic [7:0]   new_pos_a;
+  logic [8:0]   new_pos_d;
   logic         pivot_seen;
 
   // Define the micro-operations
@@ -287,26 +293,41 @@ module che_refit (
   logic [31:0] kernel_angle;
   logic [31:0] kernel_delay;
   logic        kernel_pair_valid;
-  logic signed [23:0] high_ii;
-  logic signed [23:0] high_qq;
-  logic signed [23:0] high_iq;
-  logic signed [23:0] high_qi;
-  logic signed [24:0] low_ii;
-  logic signed [24:0] low_qq;
-  logic signed [24:0] low_iq;
-  logic signed [24:0] low_qi;
+  logic        piece_valid;
   logic        product_valid;
   logic signed [47:0] gram_re;
   logic signed [47:0] gram_im;
   logic        gram_sum_valid;
-  logic [1:0]  convert_valid;
+  logic [3:0]  convert_valid;
   logic [31:0] convert_re;
   logic [31:0] convert_im;
   logic [63:0] corr_float;
 
   assign gram_entry = gram_read[4:1];
-  assign delta_a = (gram_entry == k_now) ? 8'd0 : position_a[gram_entry] - position_a[k_now];
-  assign delta_d = (gram_entry == k_now) ? 9'd0 : position_d[gram_entry] - position_d[k_now];
+  assign kernel_read = (state == RUN) && (gram_read < gram_reads);
+
+  // Take the difference to the new atom a cycle before the table address is formed, which keeps
+  // the entry multiplexer and the subtraction out of the address path
+  logic read_valid;
+  logic read_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= kernel_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start) begin
+      new_pos_a <= pos_a;
+      new_pos_d <= pos_d;
+    end
+    delta_a <= position_a[gram_entry] - new_pos_a;
+    delta_d <= position_d[gram_entry] - new_pos_d;
+    read_delay <= gram_read[0];
+  end
 
   // Address the table by the canonical form of the position difference
   assign rounded_a = delta_a + 8'd4;
@@ -315,7 +336,7 @@ module che_refit (
   assign distance_d = 6'd0 - rounded_d[8:3];
 
   always_comb begin
-    if (!gram_read[0]) begin
+    if (!read_delay) begin
       kernel_address = 8'(KT_ANGLE_BASE) + {2'b00, rounded_a[2:0], distance_a[2:0]};
       kernel_point = distance_a[4:3];
     end else begin
@@ -324,21 +345,19 @@ module che_refit (
     end
   end
 
-  assign kernel_read = (state == RUN) && (gram_read < gram_reads);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kt_rd <= 1'b0;
       tag_valid <= '0;
     end else begin
-      kt_rd <= kernel_read;
-      tag_valid <= {tag_valid[KT_RD_LAT-1:0], kernel_read};
+      kt_rd <= read_valid;
+      tag_valid <= {tag_valid[KT_RD_LAT-1:0], read_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     kt_addr <= kernel_address;
-    tag_delay <= {tag_delay[KT_RD_LAT-1:0], gram_read[0]};
+    tag_delay <= {tag_delay[KT_RD_LAT-1:0], read_delay};
     tag_point[0] <= kernel_point;
     for (int i = 1; i <= KT_RD_LAT; i++) begin
       tag_point[i] <= tag_point[i-1];
@@ -358,40 +377,98 @@ module che_refit (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kernel_pair_valid <= 1'b0;
+      piece_valid <= 1'b0;
       product_valid <= 1'b0;
       gram_sum_valid <= 1'b0;
       convert_valid <= '0;
     end else begin
       kernel_pair_valid <= tag_valid[KT_RD_LAT] && tag_delay[KT_RD_LAT];
-      product_valid <= kernel_pair_valid;
+      piece_valid <= kernel_pair_valid;
+      product_valid <= piece_valid;
       gram_sum_valid <= product_valid;
-      convert_valid <= {convert_valid[0], gram_sum_valid};
+      convert_valid <= {convert_valid[2:0], gram_sum_valid};
     end
   end
+
+  // Keep two copies of each kernel, one for each half of the byte products, to halve their fanout
+  logic [31:0] kernel_angle_copy;
+  logic [31:0] kernel_delay_copy;
 
   always_ff @(posedge clk) begin
     if (tag_valid[KT_RD_LAT] && !tag_delay[KT_RD_LAT]) begin
       kernel_angle <= point;
+      kernel_angle_copy <= point;
     end
     kernel_delay <= point;
+    kernel_delay_copy <= point;
+  end
 
-    // Split each 16x16 product by the delay kernel's bytes to keep it within one cycle
-    high_ii <= $signed(kernel_angle[31:16]) * $signed(kernel_delay[31:24]);
-    high_qq <= $signed(kernel_angle[15:0]) * $signed(kernel_delay[15:8]);
-    high_iq <= $signed(kernel_angle[31:16]) * $signed(kernel_delay[15:8]);
-    high_qi <= $signed(kernel_angle[15:0]) * $signed(kernel_delay[31:24]);
-    low_ii <= $signed(kernel_angle[31:16]) * $signed({1'b0, kernel_delay[23:16]});
-    low_qq <= $signed(kernel_angle[15:0]) * $signed({1'b0, kernel_delay[7:0]});
-    low_iq <= $signed(kernel_angle[31:16]) * $signed({1'b0, kernel_delay[7:0]});
-    low_qi <= $signed(kernel_angle[15:0]) * $signed({1'b0, kernel_delay[23:16]});
+  // Split each 16x16 product into byte products, a signed high byte times the other factor's bytes
+  // and an unsigned low byte times them, so that no stage holds more than an 8x8 multiply
+  logic signed [8:0] angle_byte [4];
+  logic signed [8:0] delay_byte [4];
+  logic signed [8:0] angle_byte_copy [4];
+  logic signed [8:0] delay_byte_copy [4];
+  logic signed [17:0] pieces [4][4];
 
-    // Sum the exact real and imaginary parts, or take the correlation at the start
+  // Order the bytes as I high, I low, Q high, Q low
+  assign angle_byte[0] = $signed({kernel_angle[31], kernel_angle[31:24]});
+  assign angle_byte[1] = $signed({1'b0, kernel_angle[23:16]});
+  assign angle_byte[2] = $signed({kernel_angle[15], kernel_angle[15:8]});
+  assign angle_byte[3] = $signed({1'b0, kernel_angle[7:0]});
+  assign delay_byte[0] = $signed({kernel_delay[31], kernel_delay[31:24]});
+  assign delay_byte[1] = $signed({1'b0, kernel_delay[23:16]});
+  assign delay_byte[2] = $signed({kernel_delay[15], kernel_delay[15:8]});
+  assign delay_byte[3] = $signed({1'b0, kernel_delay[7:0]});
+  assign angle_byte_copy[0] = $signed({kernel_angle_copy[31], kernel_angle_copy[31:24]});
+  assign angle_byte_copy[1] = $signed({1'b0, kernel_angle_copy[23:16]});
+  assign angle_byte_copy[2] = $signed({kernel_angle_copy[15], kernel_angle_copy[15:8]});
+  assign angle_byte_copy[3] = $signed({1'b0, kernel_angle_copy[7:0]});
+  assign delay_byte_copy[0] = $signed({kernel_delay_copy[31], kernel_delay_copy[31:24]});
+  assign delay_byte_copy[1] = $signed({1'b0, kernel_delay_copy[23:16]});
+  assign delay_byte_copy[2] = $signed({kernel_delay_copy[15], kernel_delay_copy[15:8]});
+  assign delay_byte_copy[3] = $signed({1'b0, kernel_delay_copy[7:0]});
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (j < 2) begin
+          pieces[i][j] <= (i < 2) ? angle_byte[i] * delay_byte[j] : angle_byte[i] * delay_byte_copy[j];
+        end else begin
+          pieces[i][j] <= (i < 2) ? angle_byte_copy[i] * delay_byte[j] : angle_byte_copy[i] * delay_byte_copy[j];
+        end
+      end
+    end
+  end
+
+  // Sum the pieces into the four exact 16x16 products
+  function automatic logic signed [31:0] join_pieces(input logic signed [17:0] high_high,
+                                                     input logic signed [17:0] high_low,
+                                                     input logic signed [17:0] low_high,
+                                                     input logic signed [17:0] low_low);
+    join_pieces = (32'(high_high) <<< 16) + (32'(high_low) <<< 8) + (32'(low_high) <<< 8) + 32'(low_low);
+  endfunction
+
+  logic signed [31:0] product_ii;
+  logic signed [31:0] product_qq;
+  logic signed [31:0] product_iq;
+  logic signed [31:0] product_qi;
+
+  always_ff @(posedge clk) begin
+    product_ii <= join_pieces(pieces[0][0], pieces[0][1], pieces[1][0], pieces[1][1]);
+    product_qq <= join_pieces(pieces[2][2], pieces[2][3], pieces[3][2], pieces[3][3]);
+    product_iq <= join_pieces(pieces[0][2], pieces[0][3], pieces[1][2], pieces[1][3]);
+    product_qi <= join_pieces(pieces[2][0], pieces[2][1], pieces[3][0], pieces[3][1]);
+  end
+
+  // Form the exact real and imaginary parts, or take the correlation at the start
+  always_ff @(posedge clk) begin
     if (state == IDLE) begin
       gram_re <= corr_re;
       gram_im <= corr_im;
     end else begin
-      gram_re <= (48'(high_ii) <<< 8) - (48'(high_qq) <<< 8) + 48'(low_ii) - 48'(low_qq);
-      gram_im <= (48'(high_iq) <<< 8) + (48'(high_qi) <<< 8) + 48'(low_iq) + 48'(low_qi);
+      gram_re <= 48'(product_ii) - 48'(product_qq);
+      gram_im <= 48'(product_iq) + 48'(product_qi);
     end
   end
 
@@ -409,7 +486,7 @@ module che_refit (
   );
 
   always_ff @(posedge clk) begin
-    if (state == RUN && gram_cycle == 4'd2) begin
+    if (state == RUN && gram_cycle == 4'd4) begin
       corr_float <= {convert_re, convert_im};
     end
   end
@@ -475,13 +552,21 @@ module che_refit (
   logic             taken_root;
   logic             taken_s;
 
+  // Decode the plan as it is registered, so that the readiness below starts from flops
+  logic [ACCS-1:0]  plan_taken_acc;
+  logic [ATOMS-1:0] plan_taken_change;
+  logic             plan_taken_d;
+  logic             plan_taken_root;
+  logic             plan_taken_s;
+  thread_t          next_deciding;
+
   always_comb begin
-    taken_acc = '0;
-    taken_change = '0;
-    taken_d = 1'b0;
-    taken_root = 1'b0;
-    taken_s = 1'b0;
-    case (plan_now.kind)
+    plan_taken_acc = '0;
+    plan_taken_change = '0;
+    plan_taken_d = 1'b0;
+    plan_taken_root = 1'b0;
+    plan_taken_s = 1'b0;
+    case (plan.kind)
       PLAN_SCALE_E,
       PLAN_CHAIN_E,
       PLAN_SCALE_B,
@@ -490,28 +575,98 @@ module che_refit (
       PLAN_LOAD_E,
       PLAN_UPDATE_B,
       PLAN_LOAD_B: begin
-        taken_acc[plan_now.index] = 1'b1;
+        plan_taken_acc[plan.index] = 1'b1;
       end
       PLAN_SQUARE: begin
-        taken_d = 1'b1;
+        plan_taken_d = 1'b1;
       end
       PLAN_ROOT: begin
-        taken_root = 1'b1;
+        plan_taken_root = 1'b1;
       end
       PLAN_CHANGE: begin
-        taken_change[plan_now.index] = 1'b1;
+        plan_taken_change[plan.index] = 1'b1;
       end
       PLAN_S: begin
-        taken_s = 1'b1;
+        plan_taken_s = 1'b1;
       end
       default: begin
       end
     endcase
-    for (int j = 0; j < ACCS; j++) begin
-      releasing_acc[j] = (plan_now.kind != PLAN_JOB) && (deciding.owner == OWN_ACC)
-                      && (deciding.owner_index == 4'(j)) && !taken_acc[j];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != RUN || pivot_seen) begin
+      taken_acc <= '0;
+      taken_change <= '0;
+      taken_d <= 1'b0;
+      taken_root <= 1'b0;
+      taken_s <= 1'b0;
+    end else begin
+      taken_acc <= plan_taken_acc;
+      taken_change <= plan_taken_change;
+      taken_d <= plan_taken_d;
+      taken_root <= plan_taken_root;
+      taken_s <= plan_taken_s;
     end
-    releasing_d = (plan_now.kind != PLAN_JOB) && (deciding.owner == OWN_D) && !taken_d;
+  end
+
+  // Register the release by the same rule, from the plan and the thread that decides next
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != RUN) begin
+      releasing_acc <= '0;
+      releasing_d <= 1'b0;
+    end else if (pivot_seen) begin
+      for (int j = 0; j < ACCS; j++) begin
+        releasing_acc[j] <= (next_deciding.owner == OWN_ACC) && (next_deciding.owner_index == 4'(j));
+      end
+      releasing_d <= (next_deciding.owner == OWN_D);
+    end else begin
+      for (int j = 0; j < ACCS; j++) begin
+        releasing_acc[j] <= (plan.kind != PLAN_JOB) && (next_deciding.owner == OWN_ACC)
+                         && (next_deciding.owner_index == 4'(j)) && !plan_taken_acc[j];
+      end
+      releasing_d <= (plan.kind != PLAN_JOB) && (next_deciding.owner == OWN_D) && !plan_taken_d;
+    end
+  end
+
+  // Look up the readiness of each accumulator's next row a cycle ahead, with the rows announced
+  // in this cycle included. A task taken in this cycle may move its progress, so its lookup reads
+  // as not ready for one cycle, which only delays that accumulator.
+  logic [ACCS-1:0]  progress_row_ready;
+  logic [ACCS-1:0]  progress_x_ready;
+  logic             pivot_row_ready;
+  logic             pivot_next_row_ready;
+  logic [ACCS-1:0]  lrow_ready_next;
+  logic [ATOMS-1:0] x_ready_next;
+  logic [3:0]       pivot_next_index;
+
+  always_comb begin
+    lrow_ready_next = lrow_ready;
+    x_ready_next = x_ready;
+    if (results[1].valid && results[1].action == ACT_LROW) begin
+      lrow_ready_next[results[1].index] = 1'b1;
+    end
+    if (results[1].valid && results[1].action == ACT_X) begin
+      x_ready_next[results[1].index] = 1'b1;
+    end
+  end
+
+  assign pivot_next_index = d_progress + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != RUN) begin
+      progress_row_ready <= '0;
+      progress_x_ready <= '0;
+      pivot_row_ready <= 1'b0;
+      pivot_next_row_ready <= 1'b0;
+    end else begin
+      for (int j = 0; j < ACCS; j++) begin
+        progress_row_ready[j] <= (progress[j] < 4'(ACCS)) && lrow_ready_next[progress[j]] && !taken_acc[j];
+        progress_x_ready[j] <= (progress[j] < 4'(ATOMS)) && x_ready_next[progress[j]] && !taken_acc[j];
+      end
+      pivot_row_ready <= (d_progress < 4'(ACCS)) && lrow_ready_next[d_progress] && !taken_d;
+      pivot_next_row_ready <= (pivot_next_index < 4'(ACCS)) && lrow_ready_next[pivot_next_index] && !taken_d;
+    end
   end
 
   // Find the ready tasks of the planned thread
@@ -547,6 +702,7 @@ module che_refit (
 
   assign next_plan_slot = (slot >= 3'd1) ? slot - 3'd1 : 3'd5;
   assign next_decide_slot = (slot >= 3'd2) ? slot - 3'd2 : slot + 3'd4;
+  assign next_deciding = threads[next_decide_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n || state != RUN) begin
@@ -554,7 +710,7 @@ module che_refit (
       deciding <= '0;
     end else begin
       planned_thread <= threads[next_plan_slot];
-      deciding <= threads[next_decide_slot];
+      deciding <= next_deciding;
     end
   end
   assign d_complete = (d_progress == k_now) && (k_now != 4'd0);
@@ -565,14 +721,14 @@ module che_refit (
                 && (planned_thread.owner_index == 4'(j));
       free_acc[j] = (!acc_busy[j] || own_acc[j] || releasing_acc[j]) && !taken_acc[j];
       ready_update_e[j] = e_init[j] && free_acc[j] && !lrow_done[j] && (progress[j] < 4'(j))
-                       && lrow_ready[progress[j]];
+                       && progress_row_ready[j];
       ready_scale_e[j] = e_init[j] && free_acc[j] && !lrow_done[j] && (progress[j] == 4'(j))
                       && (gram_used > 4'(j)) && writes_allowed;
-      ready_move_e[j] = !e_init[j] && !taken_acc[j] && (4'(j) < k_now) && (gram_written > 4'(j));
-      ready_move_b[j] = !b_init[j] && (!acc_busy[j] || releasing_acc[j]) && !taken_acc[j] && (4'(j) < k_now)
+      ready_move_e[j] = !e_init[j] && !taken_acc[j] && below_k[j] && (gram_written > 4'(j));
+      ready_move_b[j] = !b_init[j] && (!acc_busy[j] || releasing_acc[j]) && !taken_acc[j] && below_k[j]
                      && lrow_ready[j];
       ready_update_b[j] = b_init[j] && free_acc[j] && !x_done[j] && (progress[j] > 4'(j))
-                       && x_ready[progress[j]];
+                       && progress_x_ready[j];
       ready_scale_b[j] = b_init[j] && free_acc[j] && !x_done[j] && (progress[j] == 4'(j));
       ready_chain_e[j] = (planned_thread.last == LAST_LROW) && e_init[j] && (!acc_busy[j] || releasing_acc[j])
                       && !taken_acc[j]
@@ -583,67 +739,49 @@ module che_refit (
                       && !x_done[j] && (progress[j] == planned_thread.last_index);
     end
     for (int j = 0; j < ATOMS; j++) begin
-      ready_change[j] = x_ready[j] && !dx_done[j] && !taken_change[j] && (4'(j) <= k_now) && writes_allowed;
+      ready_change[j] = x_ready[j] && !dx_done[j] && !taken_change[j] && up_to_k[j] && writes_allowed;
     end
     own_d = (planned_thread.owner == OWN_D) && (planned_thread.last == LAST_D);
-    ready_square = (!d_busy || own_d || releasing_d) && !taken_d && (d_progress < k_now) && lrow_ready[d_progress]
+    ready_square = (!d_busy || own_d || releasing_d) && !taken_d && (d_progress < k_now) && pivot_row_ready
                 && (d_progress != 4'd0 || gram_written > k_now);
-    square_behind = (d_progress + 4'd1 < k_now) && lrow_ready[d_progress + 4'd1];
+    square_behind = (d_progress + 4'd1 < k_now) && pivot_next_row_ready;
     ready_root = !r_started && !taken_root && writes_allowed
               && (k_now == 4'd0 ? gram_written != 4'd0 : (d_final || (own_d && d_complete)));
   end
 
-  // Pick the row of L with the least slack (j + 2p) to update or load
-  logic [4:0] slack_leaf [16];
-  logic [3:0] slack_leaf_index [16];
-  logic [4:0] slack_level1 [8];
-  logic [3:0] slack_level1_index [8];
-  logic [4:0] slack_level2 [4];
-  logic [3:0] slack_level2_index [4];
-  logic [4:0] slack_level3 [2];
-  logic [3:0] slack_level3_index [2];
-  logic [3:0] slack_index;
+  // Pick the row of L with the least slack (j + 2p) to update or load. Every pair of rows is
+  // compared at once, and a row wins when it is below every lower row and not above any higher
+  // one, which is the lowest row of least slack.
+  logic [4:0]      slack_leaf [ACCS];
+  logic [ACCS-1:0] slack_win;
+  logic [3:0]      slack_index;
 
   always_comb begin
-    for (int j = 0; j < 16; j++) begin
+    for (int j = 0; j < ACCS; j++) begin
       slack_leaf[j] = 5'd31;
-      slack_leaf_index[j] = 4'(j);
-      if (j < ACCS) begin
-        if (ready_move_e[j]) begin
-          slack_leaf[j] = 5'(j);
-        end else if (ready_update_e[j]) begin
-          slack_leaf[j] = {progress[j], 1'b0} + 5'(j);
+      if (ready_move_e[j]) begin
+        slack_leaf[j] = 5'(j);
+      end else if (ready_update_e[j]) begin
+        slack_leaf[j] = {progress[j], 1'b0} + 5'(j);
+      end
+    end
+    for (int j = 0; j < ACCS; j++) begin
+      slack_win[j] = 1'b1;
+      for (int i = 0; i < ACCS; i++) begin
+        if (i < j && slack_leaf[i] <= slack_leaf[j]) begin
+          slack_win[j] = 1'b0;
+        end
+        if (i > j && slack_leaf[i] < slack_leaf[j]) begin
+          slack_win[j] = 1'b0;
         end
       end
     end
-    for (int j = 0; j < 8; j++) begin
-      if (slack_leaf[2*j+1] < slack_leaf[2*j]) begin
-        slack_level1[j] = slack_leaf[2*j+1];
-        slack_level1_index[j] = slack_leaf_index[2*j+1];
-      end else begin
-        slack_level1[j] = slack_leaf[2*j];
-        slack_level1_index[j] = slack_leaf_index[2*j];
+    slack_index = 4'd0;
+    for (int j = 0; j < ACCS; j++) begin
+      if (slack_win[j]) begin
+        slack_index = slack_index | 4'(j);
       end
     end
-    for (int j = 0; j < 4; j++) begin
-      if (slack_level1[2*j+1] < slack_level1[2*j]) begin
-        slack_level2[j] = slack_level1[2*j+1];
-        slack_level2_index[j] = slack_level1_index[2*j+1];
-      end else begin
-        slack_level2[j] = slack_level1[2*j];
-        slack_level2_index[j] = slack_level1_index[2*j];
-      end
-    end
-    for (int j = 0; j < 2; j++) begin
-      if (slack_level2[2*j+1] < slack_level2[2*j]) begin
-        slack_level3[j] = slack_level2[2*j+1];
-        slack_level3_index[j] = slack_level2_index[2*j+1];
-      end else begin
-        slack_level3[j] = slack_level2[2*j];
-        slack_level3_index[j] = slack_level2_index[2*j];
-      end
-    end
-    slack_index = (slack_level3[1] < slack_level3[0]) ? slack_level3_index[1] : slack_level3_index[0];
   end
 
   // Plan the task of the next thread, the most urgent one ready. Thread 3 takes steps 1 and 5,
@@ -844,7 +982,7 @@ module che_refit (
               choice.c_source = ((current.m == 4'd0) && !current.half) ? C_CORR : C_FEEDBACK;
               choice.read_store = !current.half;
               choice.use_keep = current.half;
-              choice.read_address = row_base(k_now) + {3'd0, current.m};
+              choice.read_address = k_row + {3'd0, current.m};
               if ((store_free || current.half) && plan_now.ready) begin
                 choice.valid = 1'b1;
                 following.half = !current.half;
@@ -933,7 +1071,7 @@ module che_refit (
               choice.valid = 1'b1;
               choice.op = OP_RS5;
               choice.action = ACT_R;
-              choice.action_address = row_base(k_now) + {3'd0, k_now};
+              choice.action_address = k_diagonal;
               following.job = WORK_FREE;
               following.last = LAST_NONE;
             end
@@ -986,7 +1124,7 @@ module che_refit (
           choice.action_index = task_index;
           if (plan_now.kind == PLAN_SCALE_E) begin
             choice.action = ACT_LROW;
-            choice.action_address = row_base(k_now) + {3'd0, task_index};
+            choice.action_address = k_row + {3'd0, task_index};
             set_lrow_done = store_free;
             following.last = LAST_LROW;
           end else begin
@@ -1051,7 +1189,7 @@ module che_refit (
           choice.action_index = task_index;
           set_progress = store_free;
           if (plan_now.kind == PLAN_LOAD_E) begin
-            choice.read_address = row_base(k_now) + {3'd0, task_index};
+            choice.read_address = k_row + {3'd0, task_index};
             set_e_init = store_free;
             new_progress = 4'd0;
           end else begin
@@ -1078,7 +1216,7 @@ module che_refit (
             choice.c_source = C_DREG;
           end
           choice.read_store = (choice.c_source == C_STORE);
-          choice.read_address = row_base(k_now) + {3'd0, k_now};
+          choice.read_address = k_diagonal;
           choice.valid = store_free || !choice.read_store;
           set_d_progress = choice.valid;
           new_owner = OWN_D;
@@ -1090,7 +1228,7 @@ module che_refit (
           if (k_now == 4'd0) begin
             choice.c_source = C_STORE;
             choice.read_store = 1'b1;
-            choice.read_address = row_base(k_now) + {3'd0, k_now};
+            choice.read_address = k_diagonal;
           end else if (own_now) begin
             choice.c_source = C_FEEDBACK;
           end else begin
@@ -1503,7 +1641,7 @@ module che_refit (
   always_ff @(posedge clk) begin
     if (!rst_n || state != RUN) begin
       gram_hold_valid <= 1'b0;
-    end else if (convert_valid[1]) begin
+    end else if (convert_valid[3]) begin
       gram_hold_valid <= 1'b1;
     end else if (gram_write) begin
       gram_hold_valid <= 1'b0;
@@ -1511,7 +1649,7 @@ module che_refit (
   end
 
   always_ff @(posedge clk) begin
-    if (convert_valid[1]) begin
+    if (convert_valid[3]) begin
       gram_hold <= {convert_re, convert_im};
     end
   end
@@ -1542,7 +1680,7 @@ module che_refit (
         default: store_wdata <= feedback;
       endcase
     end else if (gram_write) begin
-      store_addr <= row_base(k_now) + {3'd0, gram_written};
+      store_addr <= k_row + {3'd0, gram_written};
       store_wdata <= gram_hold;
     end else begin
       store_addr <= choice.read_address;
@@ -1721,7 +1859,11 @@ module che_refit (
     if (!rst_n) begin
       state <= IDLE;
       k_now <= 4'd0;
-      atom_count <= 4'd0;
+      k_row <= 7'd0;
+      k_diagonal <= 7'd0;
+      below_k <= '0;
+      up_to_k <= ATOMS'(1);
+      held <= '0;
       pivot_seen <= 1'b0;
       done <= 1'b0;
       pivot_fail <= 1'b0;
@@ -1732,13 +1874,19 @@ module che_refit (
       done <= 1'b0;
       pivot_fail <= 1'b0;
       if (grid_clear) begin
-        atom_count <= 4'd0;
+        held <= '0;
       end
       case (state)
         IDLE: begin
           if (start) begin
             state <= RUN;
             k_now <= k;
+            k_row <= row_base(k);
+            k_diagonal <= row_base(k) + {3'd0, k};
+            for (int j = 0; j < ATOMS; j++) begin
+              below_k[j] <= (4'(j) < k);
+              up_to_k[j] <= (4'(j) <= k);
+            end
             pivot_seen <= 1'b0;
             gram_read <= 5'd0;
             gram_written <= 4'd0;
@@ -1769,7 +1917,7 @@ module che_refit (
           done <= 1'b1;
           pivot_fail <= pivot_seen;
           if (!pivot_seen) begin
-            atom_count <= k_now + 4'd1;
+            held <= up_to_k;
           end
         end
       endcase
@@ -1782,7 +1930,7 @@ module che_refit (
   always_comb begin
     dup = 1'b0;
     for (int i = 0; i < ATOMS; i++) begin
-      if (4'(i) < atom_count && position_a[i] == q_pos_a && position_d[i] == q_pos_d) begin
+      if (held[i] && position_a[i] == q_pos_a && position_d[i] == q_pos_d) begin
         dup = 1'b1;
       end
     end
