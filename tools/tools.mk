@@ -24,12 +24,19 @@ SS_LIBS = $(foreach vt,LVT RVT SLVT,\
 MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeram_32x46,$(LIB_DIR)/$(macro).lib)
 LIBS = $(SS_LIBS) $(MACRO_LIBS)
 
-.PHONY: synth unit-% equiv pnr $(addprefix pnr-,floorplan pdn place cts route eco finish) sim scan-flush
+.PHONY: synth unit-% equiv pnr $(addprefix pnr-,floorplan pdn place cts route eco finish) sim scan-flush layout-checks xprop FORCE
 
-# Synthesis
+# Synthesis, redone when the content of its inputs changes
+STAMP = scripts/stamp
+STAMP_DIR = $(BUILD)/stamps
+FORCE:
+
 synth: $(SYNTH_DIR)/che.v
 
-$(SYNTH_DIR)/che.v: $(RTL) constraints/che_func.sdc tools/synth.tcl
+$(STAMP_DIR)/synth: FORCE
+	@$(STAMP) $@ $(RTL) constraints/che_func.sdc tools/synth.tcl
+
+$(SYNTH_DIR)/che.v: $(STAMP_DIR)/synth
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl che $(SYNTH_DIR) constraints/che_func.sdc $(RTL) \
 	    2>&1 | tee $(SYNTH_DIR)/synth.log
@@ -56,20 +63,54 @@ equiv: $(SYNTH_DIR)/che.v
 	    tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
 
-# Place and route, one stage a run, each from the database of the one before
+# Place and route, one stage a run, each from the database of the one before. A stage is redone when the
+# content of its script, the shared settings or its input database changes.
+FLOW_COMMON = flow/common.tcl flow/settings.tcl constraints/che_func.sdc constraints/che_flow.sdc \
+    $(wildcard tools/hooks/*.tcl)
+LAYOUT = FLOW_HOOKS=tools/hooks laypnr -threads $(PNR_THREADS) -exit
+
+define layout_stage
+$$(STAMP_DIR)/$(1): FORCE
+	@$$(STAMP) $$@ $(2) flow/$(1).tcl $$(FLOW_COMMON) $(4)
+
+$$(PNR_DIR)/$(3).odb: $$(STAMP_DIR)/$(1)
+	mkdir -p $$(LOG_DIR) $$(PNR_DIR)
+	$$(LAYOUT) -log $$(LOG_DIR)/$(1).log flow/$(1).tcl
+	test -s $$@
+
+pnr-$(1): $$(PNR_DIR)/$(3).odb
+endef
+
+$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/che.v,2_floorplan,flow/scan_swap.tcl))
+$(eval $(call layout_stage,pdn,$(PNR_DIR)/2_floorplan.odb,3_pdn,))
+$(eval $(call layout_stage,place,$(PNR_DIR)/3_pdn.odb,4_place,flow/scan_stitch.tcl))
+$(eval $(call layout_stage,cts,$(PNR_DIR)/4_place.odb,5_cts,))
+$(eval $(call layout_stage,route,$(PNR_DIR)/5_cts.odb,6_route,))
+$(eval $(call layout_stage,eco,$(PNR_DIR)/6_route.odb,7_eco,))
+$(eval $(call layout_stage,finish,$(PNR_DIR)/7_eco.odb,8_final,flow/ir_drop.tcl))
+
 pnr: pnr-finish
 
-pnr-floorplan: $(SYNTH_DIR)/che.v
-pnr-pdn: pnr-floorplan
-pnr-place: pnr-pdn
-pnr-cts: pnr-place
-pnr-route: pnr-cts
-pnr-eco: pnr-route
-pnr-finish: pnr-eco
+# Layout checks of the project's own, on a saved stage
+CHECK_STAGE ?= 8_final
 
-pnr-%:
-	mkdir -p $(LOG_DIR) $(PNR_DIR)
-	FLOW_HOOKS=tools/hooks laypnr -threads $(PNR_THREADS) -exit -log $(LOG_DIR)/$*.log flow/$*.tcl
+layout-checks:
+	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) -log $(LOG_DIR)/floorplan_check.log tests/flow/floorplan_check.tcl
+	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) -log $(LOG_DIR)/clock_check.log tests/flow/clock_check.tcl
+	CHECK_STAGE=4_1_global $(LAYOUT) -log $(LOG_DIR)/crossbar_check.log tests/flow/crossbar_check.tcl
+
+# Write a placed or routed stage as DEF for other tools
+stage-def-%:
+	echo 'read_db $(PNR_DIR)/$*.odb; write_def $(PNR_DIR)/$*.def' > $(PNR_DIR)/write_def.tcl
+	laypnr -exit $(PNR_DIR)/write_def.tcl
+
+# Four-state reset check
+xprop:
+	mkdir -p $(BUILD)/xprop
+	grep -v che_tb.sv tb/che_tb.f > $(BUILD)/xprop/files.f
+	echo tests/xprop/che_xprop_tb.sv >> $(BUILD)/xprop/files.f
+	poppy sim -f $(BUILD)/xprop/files.f --top che_xprop_tb --seed $(SIM_SEED) 2>&1 | tee $(BUILD)/xprop/run.log
+	grep -q '^XPROP PASS' $(BUILD)/xprop/run.log
 
 # Bench runs, one for each plusargs entry of design.json
 BENCH_FIELD = python3 -c 'import json, sys; value = json.load(open("design.json"))["bench"][sys.argv[1]]; \
@@ -78,7 +119,7 @@ BENCH_FIELD = python3 -c 'import json, sys; value = json.load(open("design.json"
 sim:
 	$(BENCH_FIELD) plusargs '\n' | while read -r args; do \
 	    echo "sim: $$args"; \
-	    poppy sim $(RTL) $$($(BENCH_FIELD) files ' ') --top $$($(BENCH_FIELD) top ' ') \
+	    poppy sim -f tb/che_tb.f --top $$($(BENCH_FIELD) top ' ') \
 	        --seed $(SIM_SEED) --threads $(SIM_THREADS) $$args +period_ns=0.68 || exit 1; \
 	done
 
