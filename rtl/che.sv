@@ -41,8 +41,12 @@ module che #(
   assign scan_out = '0;
 
   // Resets
+  // The port gates take their own synchronizer in each domain, so that they fall with the pin
+  // without waiting on the reset tree of every register.
   logic core_rst_n_sync;
   logic ring_rst_n_sync;
+  logic core_port_rst_n;
+  logic ring_port_rst_n;
 
   che_reset_sync u_core_rst_sync (
     .clk(core_clk),
@@ -58,6 +62,20 @@ module che #(
     .rst_n_out(ring_rst_n_sync)
   );
 
+  che_reset_sync u_core_port_rst_sync (
+    .clk(core_clk),
+    .rst_n_in(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(core_port_rst_n)
+  );
+
+  che_reset_sync u_ring_port_rst_sync (
+    .clk(ring_clk),
+    .rst_n_in(ring_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(ring_port_rst_n)
+  );
+
   // Intake
   logic inb_rd_en;
   logic [7:0] inb_rd_addr;
@@ -70,6 +88,7 @@ module che #(
   che_intake u_intake (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .port_rst_n(core_port_rst_n),
     .scan_en(scan_en),
     .pilot_tvalid(pilot_tvalid),
     .pilot_tready(pilot_tready),
@@ -98,6 +117,7 @@ module che #(
   che_ring #(.LANES(LANES)) u_ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n_sync),
+    .ring_port_rst_n(ring_port_rst_n),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n_sync),
     .scan_en(scan_en),
@@ -184,6 +204,7 @@ module che #(
   che_atom_out u_atom_out (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .port_rst_n(core_port_rst_n),
     .scan_en(scan_en),
     .rec_valid(rec_valid),
     .rec_data(rec_data),

@@ -2,6 +2,7 @@
 module che_atom_out (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,
   input  logic scan_en,
   input  logic rec_valid,
   input  logic [45:0] rec_data,
@@ -18,16 +19,16 @@ module che_atom_out (
   output logic draining
 );
 
-  // the queue covers the three read stages plus the record on the port
+  // The queue and the two output slots cover the three read stages plus the records on the port.
   localparam int BUFFER_DEPTH = 4;
-  localparam int DEPTH = BUFFER_DEPTH + 1;
+  localparam int DEPTH = BUFFER_DEPTH + 2;
 
   // list roles
   logic fill_select;
   logic [4:0] fill_count;
   logic fill_done;
   logic [31:0] fill_stamp;
-  logic [4:0] drain_count;
+  logic [4:0] drain_last;
   logic [4:0] drain_next;
 
   logic fill_write;
@@ -63,43 +64,57 @@ module che_atom_out (
   logic list0_read_clk;
   logic list1_read_clk;
 
-  // output register and the queue behind it
-  logic head_valid;
-  logic [46:0] head;
+  // output slots and the queue behind them
+  logic slot0_valid;
+  logic slot1_valid;
+  logic [46:0] slot0;
+  logic [46:0] slot1;
+  logic show_slot;
+  logic [3:0] show_copy;
+  logic load_slot;
+  logic load0;
+  logic load1;
   logic [46:0] buffer [BUFFER_DEPTH];
   logic [1:0] buffer_read;
   logic [1:0] buffer_write;
   logic [2:0] buffer_count;
-  logic [2:0] queue_count;
-  logic [2:0] in_flight;
+  logic [2:0] occupancy;
   logic push;
   logic pop;
-  logic head_free;
-  logic buffer_push;
   logic buffer_pop;
   logic [46:0] push_entry;
 
   // grid timing
+  logic swap_seen;
   logic [31:0] drain_stamp;
-  logic [31:0] accept_cycle;
-  logic timing_stage1;
+  logic [3:0] timing_stage1;
   logic timing_stage2;
-  logic [16:0] elapsed_low;
-  logic [15:0] elapsed_high;
+  logic [3:0] timing_stage3;
+  logic [3:0][8:0] elapsed_byte;
+  logic [3:0] byte_carry;
+  logic [3:0] byte_carry_held;
 
   assign fill_write = rec_valid && !fill_done;
-  assign drain_reads_left = drain_next != drain_count;
-  assign in_flight = {2'b00, read_at_pins} + {2'b00, read_at_output} + {2'b00, read_in_register};
 
   // swap once the other list has left completely
-  assign swap = fill_done && !drain_reads_left && in_flight == 3'd0 && queue_count == 3'd0;
+  assign swap = fill_done && !drain_reads_left && occupancy == 3'd0;
 
   // issue a read while the queue has room for it
-  assign issue = drain_reads_left && (queue_count + in_flight) < 3'(DEPTH);
-  assign issue_last = drain_next == drain_count - 5'd1;
+  assign issue = drain_reads_left && occupancy != 3'(DEPTH);
+  assign issue_last = drain_next == drain_last;
 
   assign rec_ready = !fill_done && fill_count == 5'd0;
-  assign draining = fill_done || fill_count != 5'd0 || drain_reads_left || in_flight != 3'd0 || queue_count != 3'd0;
+  assign draining = fill_done || fill_count != 5'd0 || drain_reads_left || occupancy != 3'd0;
+
+  // count records read and not yet sent
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      occupancy <= '0;
+    else if (pop)
+      occupancy <= occupancy + {2'b00, issue} - 3'd1;
+    else
+      occupancy <= occupancy + {2'b00, issue};
+  end
 
   // track the filling list
   always_ff @(posedge clk) begin
@@ -126,18 +141,31 @@ module che_atom_out (
   // track the draining list
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_count <= '0;
+      drain_last <= '0;
       drain_next <= '0;
+      drain_reads_left <= 1'b0;
     end else if (swap) begin
-      drain_count <= fill_count;
+      drain_last <= fill_count - 5'd1;
       drain_next <= '0;
+      drain_reads_left <= fill_count != 5'd0;
     end else if (issue) begin
       drain_next <= drain_next + 5'd1;
+      if (issue_last)
+        drain_reads_left <= 1'b0;
     end
   end
 
+  // Copy the stamp a cycle after the swap to keep it off the swap fanout. A grid that ends in
+  // that cycle loads fill_stamp at the same edge, so the copy still takes the old stamp.
   always_ff @(posedge clk) begin
-    if (swap)
+    if (!rst_n)
+      swap_seen <= 1'b0;
+    else
+      swap_seen <= swap;
+  end
+
+  always_ff @(posedge clk) begin
+    if (swap_seen)
       drain_stamp <= fill_stamp;
   end
 
@@ -228,27 +256,14 @@ module che_atom_out (
   always_ff @(posedge list1_read_clk)
     list1_read <= list1_rdata;
 
-  // queue records for the port
+  // Queue every record, then move it into the free output slot. Only the slot valid flags, the
+  // shown slot and the grid timing strobe see atom_tready, because it arrives late in the cycle.
   assign push = read_in_register;
   assign push_entry = {last_in_register, select_in_register ? list1_read : list0_read};
   assign pop = atom_tvalid && atom_tready;
-  assign head_free = !head_valid || pop;
-  assign queue_count = {2'b00, head_valid} + buffer_count;
-  assign buffer_pop = head_free && buffer_count != 3'd0;
-  assign buffer_push = push && !(head_free && buffer_count == 3'd0);
-
-  // refill the output register from the queue, or straight from the read register
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      head_valid <= 1'b0;
-    else if (head_free)
-      head_valid <= buffer_count != 3'd0 || push;
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_free)
-      head <= buffer_count != 3'd0 ? buffer[buffer_read] : push_entry;
-  end
+  assign buffer_pop = buffer_count != 3'd0 && (load_slot ? !slot1_valid : !slot0_valid);
+  assign load0 = buffer_pop && !load_slot;
+  assign load1 = buffer_pop && load_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -258,45 +273,96 @@ module che_atom_out (
     end else begin
       if (buffer_pop)
         buffer_read <= buffer_read + 2'd1;
-      if (buffer_push)
+      if (push)
         buffer_write <= buffer_write + 2'd1;
-      buffer_count <= buffer_count + {2'b00, buffer_push} - {2'b00, buffer_pop};
+      buffer_count <= buffer_count + {2'b00, push} - {2'b00, buffer_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_push)
+    if (push)
       buffer[buffer_write] <= push_entry;
   end
 
-  // drive the port, never during reset
-  assign atom_tvalid = head_valid && rst_n;
-  assign atom_tdata = {18'd0, head[45:0]};
-  assign atom_tlast = head[46];
-
-  // Time the grid over three cycles in 16-bit halves, because a 32-bit add behind the
-  // acceptance left no margin at SS. cycle_now - stamp + 1 is formed as cycle_now + ~stamp + 2.
+  // fill the slots in turn
   always_ff @(posedge clk) begin
-    if (pop && atom_tlast)
-      accept_cycle <= cycle_now;
-    if (timing_stage1) begin
-      elapsed_low <= {1'b0, accept_cycle[15:0]} + {1'b0, ~drain_stamp[15:0]} + 17'd2;
-      elapsed_high <= accept_cycle[31:16] + ~drain_stamp[31:16];
-    end
+    if (load0)
+      slot0 <= buffer[buffer_read];
+    if (load1)
+      slot1 <= buffer[buffer_read];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      timing_stage1 <= 1'b0;
+      load_slot <= 1'b0;
+      show_slot <= 1'b0;
+      show_copy <= '0;
+      slot0_valid <= 1'b0;
+      slot1_valid <= 1'b0;
+    end else begin
+      if (buffer_pop)
+        load_slot <= !load_slot;
+      if (pop) begin
+        show_slot <= !show_slot;
+        show_copy <= ~show_copy;
+      end
+      if (load0)
+        slot0_valid <= 1'b1;
+      else if (pop && !show_slot)
+        slot0_valid <= 1'b0;
+      if (load1)
+        slot1_valid <= 1'b1;
+      else if (pop && show_slot)
+        slot1_valid <= 1'b0;
+    end
+  end
+
+  // Drive the port from the shown slot, never during reset. Copies of show_slot split the
+  // select fanout, because the port leaves little time after the clock edge.
+  assign atom_tvalid = (show_copy[0] ? slot1_valid : slot0_valid) && port_rst_n;
+  assign atom_tlast = show_copy[0] ? slot1[46] : slot0[46];
+  assign atom_tdata[63:46] = '0;
+
+  for (genvar g = 0; g < 46; g++) begin : g_port_data
+    assign atom_tdata[g] = show_copy[1 + g / 16] ? slot1[g] : slot0[g];
+  end
+
+  // Time the grid in bytes over three cycles, because a wide add behind the acceptance leaves
+  // no margin at SS. The acceptance cycle is cycle_now - 1 a cycle later, so cycle_now - stamp + 1
+  // is formed then as cycle_now + ~stamp + 1. The byte carries follow in the next two cycles.
+  // Each byte has its own copy of the strobes, to keep their fanout low.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (timing_stage1[i])
+        elapsed_byte[i] <= {1'b0, cycle_now[8*i +: 8]} + {1'b0, ~drain_stamp[8*i +: 8]} + 9'(i == 0);
+    end
+    if (timing_stage2)
+      byte_carry_held <= byte_carry;
+  end
+
+  // ripple the byte carries
+  always_comb begin
+    byte_carry = '0;
+    for (int i = 1; i < 4; i++)
+      byte_carry[i] = elapsed_byte[i-1][8] || (&elapsed_byte[i-1][7:0] && byte_carry[i-1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timing_stage1 <= '0;
       timing_stage2 <= 1'b0;
+      timing_stage3 <= '0;
       grid_sent <= 1'b0;
       grid_cycles <= '0;
     end else begin
-      timing_stage1 <= pop && atom_tlast;
-      timing_stage2 <= timing_stage1;
-      grid_sent <= timing_stage2;
-      if (timing_stage2)
-        grid_cycles <= {elapsed_high + {15'd0, elapsed_low[16]}, elapsed_low[15:0]};
+      timing_stage1 <= {4{pop && atom_tlast}};
+      timing_stage2 <= timing_stage1[0];
+      timing_stage3 <= {4{timing_stage2}};
+      grid_sent <= timing_stage3[0];
+      for (int i = 0; i < 4; i++) begin
+        if (timing_stage3[i])
+          grid_cycles[8*i +: 8] <= elapsed_byte[i][7:0] + 8'(byte_carry_held[i]);
+      end
     end
   end
 

@@ -2,6 +2,7 @@
 module che_intake (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,
   input  logic scan_en,
   input  logic pilot_tvalid,
   output logic pilot_tready,
@@ -18,16 +19,19 @@ module che_intake (
 
   // framing state
   logic full;
+  logic ready;
   logic discarding;
   logic [8:0] beat;
+  logic last_beat;
 
   logic accept;
-  logic last_beat;
+  logic grid_complete;
   logic keep_beat;
   logic write0;
   logic write1;
   logic [7:0] write_addr;
   logic drop;
+  logic drop_seen;
 
   // macro pins
   logic ram0_ce;
@@ -50,13 +54,14 @@ module che_intake (
   logic rdata0_clk;
   logic rdata1_clk;
 
-  // take beats only while the buffer has room
-  assign pilot_tready = !full && rst_n;
+  // Take beats only while the buffer has room. ready is a copy of !full that stays low until a
+  // cycle after rst_n rises, because the port gate's own reset copy may release first.
+  assign pilot_tready = ready && port_rst_n;
   assign grid_ready = full;
 
   assign accept = pilot_tvalid && pilot_tready;
-  assign last_beat = &beat;
   assign keep_beat = accept && !discarding;
+  assign grid_complete = keep_beat && pilot_tlast && last_beat;
   assign write0 = keep_beat && !beat[3];
   assign write1 = keep_beat && beat[3];
   assign write_addr = {beat[8:4], beat[2:0]};
@@ -70,6 +75,7 @@ module che_intake (
       full <= 1'b0;
       discarding <= 1'b1;
       beat <= '0;
+      last_beat <= 1'b0;
     end else begin
       if (full && grid_release)
         full <= 1'b0;
@@ -79,23 +85,36 @@ module che_intake (
             discarding <= 1'b0;
         end else if (pilot_tlast || last_beat) begin
           beat <= '0;
+          last_beat <= 1'b0;
           if (pilot_tlast && last_beat)
             full <= 1'b1;
           if (!pilot_tlast)
             discarding <= 1'b1;
         end else begin
           beat <= beat + 9'd1;
+          last_beat <= beat == 9'd510;
         end
       end
     end
   end
 
-  // count drops, saturating
   always_ff @(posedge clk) begin
     if (!rst_n)
+      ready <= 1'b0;
+    else
+      ready <= !(grid_complete || (full && !grid_release));
+  end
+
+  // count drops a cycle late, saturating
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_seen <= 1'b0;
       frames_dropped <= '0;
-    else if (drop && frames_dropped != 8'hff)
-      frames_dropped <= frames_dropped + 8'd1;
+    end else begin
+      drop_seen <= drop;
+      if (drop_seen && frames_dropped != 8'hff)
+        frames_dropped <= frames_dropped + 8'd1;
+    end
   end
 
   // register the macro controls

@@ -6,6 +6,7 @@ module che_ring
 ) (
   input  logic ring_clk,
   input  logic ring_rst_n,
+  input  logic ring_port_rst_n,
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic scan_en,
@@ -126,6 +127,7 @@ module che_ring
   logic mirror_ack_seen;
   logic [6:0] mirror_wait;
   logic snapshot_load;
+  logic snapshot_taken;
   status_t snapshot;
   logic config_request_seen;
   logic config_ack;
@@ -317,8 +319,9 @@ module che_ring
     end
   end
 
-  assign ring_out_valid = out_valid && ring_rst_n;
-  assign ring_out_start = out_start && ring_rst_n;
+  // gate the port with its own reset copy
+  assign ring_out_valid = out_valid && ring_port_rst_n;
+  assign ring_out_start = out_start && ring_port_rst_n;
 
   // status mirror
 
@@ -352,14 +355,19 @@ module che_ring
       mirror_wait <= mirror_wait + 7'd1;
   end
 
-  assign snapshot_load = mirror_wait[6] && mirror_request == mirror_ack_seen;
+  assign snapshot_load = mirror_wait[6] && mirror_request == mirror_ack_seen && !snapshot_taken;
 
-  // take a snapshot and raise the request
+  // Raise the request a cycle after the snapshot, so that the wide snapshot enable stays off
+  // the request flop. The snapshot is then stable a cycle before the request moves.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
+      snapshot_taken <= 1'b0;
       mirror_request <= 1'b0;
-    else if (snapshot_load)
-      mirror_request <= !mirror_request;
+    end else begin
+      snapshot_taken <= snapshot_load;
+      if (snapshot_taken && mirror_request == mirror_ack_seen)
+        mirror_request <= !mirror_request;
+    end
   end
 
   // Load the snapshot through a plain enable, not a clock gate. A gate forced open in
