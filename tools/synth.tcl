@@ -36,8 +36,9 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*
     DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
 
-# Price leakage so that SLVT stays well under a quarter of the cells, leaving room for repair after placement
-set_layout_estimate -figures {leak_price 0.2}
+# Price leakage so that SLVT stays well under a quarter of the cells, leaving room for repair after placement.
+# Aim at 85% of the period, because synthesis otherwise fills every path to the estimate and layout has no margin.
+set_layout_estimate -figures {leak_price 0.2 aim 0.85}
 
 # Keep registers and their names
 set_register_policy keep
@@ -69,7 +70,7 @@ set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREAD
 if {$sdc eq "-"} {
     synthesize -period 680 -stages $out_dir/stages
 } else {
-    synthesize -stages $out_dir/stages
+    synthesize -effort high -stages $out_dir/stages
 }
 
 # Write netlist and reports
