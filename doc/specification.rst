@@ -318,9 +318,11 @@ core reset state        level through a synchronizer
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own domain (``che_reset_sync``). Every other register
 resets synchronously, because no ASAP7 scan flop has an asynchronous reset.
-The synchronizer's output falls with the pin and also gates ``pilot_tready``,
-``atom_tvalid`` and ``ring_out_valid``, so that no transfer completes at the
-first edge of a reset. Clock gates (``che_clock_gate``) are forced open while
+A second synchronizer in each domain (``u_core_port_rst_sync``,
+``u_ring_port_rst_sync``) drives nothing but the gates of ``pilot_tready``,
+``atom_tvalid`` and ``ring_out_valid``. Its output falls with the pin, so no
+transfer completes at the first edge of a reset, and its low fanout keeps the
+gate off the reset tree's delay. Clock gates (``che_clock_gate``) are forced open while
 their domain's reset is asserted, so that registers behind a closed gate still
 take their synchronous reset. A reset of 20 ns gives every register at least
 13 core edges and four ring edges, which covers the two synchronizer stages
