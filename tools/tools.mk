@@ -70,7 +70,7 @@ FLOW_COMMON = flow/common.tcl flow/settings.tcl constraints/che_func.sdc constra
 LAYOUT = FLOW_HOOKS=tools/hooks laypnr -threads $(PNR_THREADS) -exit
 
 define layout_stage
-$$(STAMP_DIR)/$(1): FORCE
+$$(STAMP_DIR)/$(1): FORCE $(2)
 	@$$(STAMP) $$@ $(2) flow/$(1).tcl $$(FLOW_COMMON) $(4)
 
 $$(PNR_DIR)/$(3).odb: $$(STAMP_DIR)/$(1)
