@@ -105,7 +105,13 @@ set_output_delay {*}$core_ref -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core_ref -min 0 $core_scan_outputs
 
 # core_clk: test pins
-set_input_delay {*}$core_ref -max $core_scan_budget [get_ports {scan_en scan_mode}]
+if {$che_mode eq "flow"} {
+    # Give the free scan enable no external delay in the flow. It changes only between shift and capture, and
+    # sign-off times it in shift mode, so the flow should not spend area on a func-mode budget it never has.
+    set_input_delay {*}$core_ref -max 0 [get_ports {scan_en scan_mode}]
+} else {
+    set_input_delay {*}$core_ref -max $core_scan_budget [get_ports {scan_en scan_mode}]
+}
 set_input_delay {*}$core_ref -min 0 [get_ports {scan_en scan_mode}]
 
 # ring_clk: register ring, south edge

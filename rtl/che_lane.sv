@@ -207,21 +207,42 @@ module che_lane #(
   end
 
   // Squared magnitude for the peak search
-  logic signed [15:0] y_re;
-  logic signed [15:0] y_im;
-  logic [31:0] square_re;
-  logic [31:0] square_im;
+  // Split each square into byte products, because a 16-bit square and the sum do not fit one cycle together.
+  logic signed [7:0] high_re;
+  logic signed [7:0] high_im;
+  logic [7:0] low_re;
+  logic [7:0] low_im;
+  logic [15:0] square_high_re;
+  logic [15:0] square_high_im;
+  logic signed [16:0] cross_re;
+  logic signed [16:0] cross_im;
+  logic [15:0] square_low_re;
+  logic [15:0] square_low_im;
 
-  assign y_re = y[31:16];
-  assign y_im = y[15:0];
+  assign high_re = y[31:24];
+  assign low_re = y[23:16];
+  assign high_im = y[15:8];
+  assign low_im = y[7:0];
 
+  // Form the byte products
   always_ff @(posedge lane_clk) begin
-    square_re <= y_re * y_re;
-    square_im <= y_im * y_im;
+    square_high_re <= 16'(high_re * high_re);
+    square_high_im <= 16'(high_im * high_im);
+    cross_re <= high_re * signed'({1'b0, low_re});
+    cross_im <= high_im * signed'({1'b0, low_im});
+    square_low_re <= low_re * low_re;
+    square_low_im <= low_im * low_im;
   end
 
+  // Sum both squares
+  logic signed [33:0] power_sum;
+
+  assign power_sum = 34'(signed'({1'b0, square_high_re}) <<< 16) + 34'(signed'({1'b0, square_high_im}) <<< 16)
+                   + (34'(cross_re) <<< 9) + (34'(cross_im) <<< 9)
+                   + 34'(signed'({1'b0, square_low_re})) + 34'(signed'({1'b0, square_low_im}));
+
   always_ff @(posedge lane_clk) begin
-    power <= square_re + square_im;
+    power <= power_sum[31:0];
   end
 
 endmodule
