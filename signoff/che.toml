@@ -2,10 +2,13 @@ include = "signoff/che.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/che/pnr"
+
 [files]
 synth = "build/che/synth/che.v"
-def = "build/che/final/che.def"
-gds = "build/che/final/che.gds"
+def = "$layout/8_final.def"
+gds = "$layout/che.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,56 @@
+# Binnacle-CHE build
+
+BUILD ?= build/che
+include tools/tools.mk
+
+PYTHON_EXE ?= /opt/eda/bin/python
+SIGNOFF = signoff run signoff/che.toml
+SIGNOFF_CORES ?= 4
+
+.PHONY: all test ci model-check bench-check early gds picture views signoff clean
+
+all: gds
+
+# Reference model checks
+model-check:
+	python3 model/test_model.py
+
+# Bench, coverage and mutants through sign-off, in a folder of their own
+bench-check:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# Constraints and taps on the placed design
+early: $(PNR_DIR)/4_place.odb
+	$(MAKE) -f tools/tools.mk stage-def-4_place
+	$(SIGNOFF) --early $(PNR_DIR)/4_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# Layout stream, cells kept as instances
+gds: $(PNR_DIR)/che.gds
+
+$(PNR_DIR)/che.gds: $(PNR_DIR)/8_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(PNR_DIR)/8_final.def $@
+
+# Layout picture of the final database
+picture: $(PNR_DIR)/8_final.odb
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# Hand-off views: GDS, abstract, Liberty at SS and FF, netlist, parasitics and constraints
+views: gds
+	mkdir -p $(BUILD)/views
+	cp $(PNR_DIR)/che.gds $(PNR_DIR)/che.lef $(PNR_DIR)/che_ss.lib $(PNR_DIR)/che_ff.lib \
+	    $(PNR_DIR)/che.v $(PNR_DIR)/che.spef $(BUILD)/views/
+	cp constraints/che_func.sdc constraints/che_shift.sdc $(BUILD)/views/
+
+# Every check the project relies on, from a clean build: the layout, sign-off and the project's own scripts
+signoff: clean
+	$(MAKE) gds views
+	$(MAKE) model-check xprop scan-flush layout-checks
+	python3 tests/flow/slvt_share.py $(PNR_DIR)/8_final.def
+	$(SIGNOFF) -j $(SIGNOFF_CORES)
+
+# The continuous-integration run
+test ci:
+	sh scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,70 @@
+#!/bin/sh
+# Continuous-integration checks
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+status=0
+gate() {
+    python3 scripts/ci_gate.py "$1" "$2" "$3" || status=1
+}
+
+# Run the bench, coverage and mutants beside the layout flow
+echo "ci: bench, coverage and mutants"
+make bench-check SIGNOFF_CORES=4 > build/ci/bench.log 2>&1 &
+bench_pid=$!
+
+# Check the reference model
+echo "ci: reference model"
+python3 model/test_model.py > build/ci/model.log 2>&1
+gate model_check $? "$(tail -1 build/ci/model.log)"
+
+# Check that no control output is unknown after reset
+echo "ci: four-state reset check"
+make xprop > build/ci/xprop.log 2>&1
+gate xprop $? "$(tail -1 build/ci/xprop.log)"
+
+# Synthesize and lay out at full size through detailed routing
+echo "ci: synthesis"
+make synth SYNTH_THREADS=8 > build/ci/synth.log 2>&1
+code=$?
+gate synthesis $code "$(grep '^synth: cells' build/ci/synth.log)"
+if [ $code -eq 0 ]; then
+    echo "ci: layout through detailed routing"
+    ROUTE_WNS_LIMIT=1000 make pnr-route PNR_THREADS=8 > build/ci/layout.log 2>&1
+    code=$?
+    gate layout $code "$(grep -E '^Error' build/ci/layout.log | tail -1)"
+    if [ $code -eq 0 ]; then
+        python3 scripts/route_figures.py build/che/logs/route.log build/che/pnr/route_drc.rpt > build/ci/route_figures.txt
+        cat build/ci/route_figures.txt
+        for key in $(sed -n 's/^failed: //p' build/ci/route_figures.txt); do
+            [ "$key" = none ] || gate "$key" 1 "$(head -1 build/ci/route_figures.txt)"
+        done
+
+        # Hold the placed design to the floorplan and scan targets
+        echo "ci: floorplan and scan check"
+        CHECK_STAGE=4_place make layout-checks > build/ci/layout_checks.log 2>&1
+        gate layout_checks $? "$(grep -E 'PASS|FAIL' build/ci/layout_checks.log | tail -3 | tr '\n' ' ')"
+
+        # Judge constraints and taps on the placed design
+        echo "ci: early sign-off"
+        make early > build/ci/early.log 2>&1
+        gate early $? "$(tail -1 build/ci/early.log)"
+    fi
+
+    # Prove the synthesized netlist equal to the RTL
+    echo "ci: equivalence"
+    make equiv > build/ci/equiv.log 2>&1
+    gate equiv_flow $? "$(tail -1 build/ci/equiv.log)"
+fi
+
+wait $bench_pid
+gate bench_check $? "$(tail -1 build/ci/bench.log)"
+grep -E '^(PASS|FAIL|OPEN)|^SIGNOFF' build/ci/bench.log
+
+if [ $status -eq 0 ]; then
+    echo "ci: all checks passed or are listed"
+else
+    echo "ci: FAILED"
+fi
+exit $status
