@@ -339,3 +339,50 @@ run at 200 MHz and ``scan_en`` and ``scan_mode`` are held at 1 by case
 analysis. In mode ``func`` both are held at 0. ``scan_mode`` also bypasses the
 reset synchronizers. The flow's own constraints leave ``scan_en`` free, so
 that hold repair sees the shift paths.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 56% starting utilization, counting
+standard cells and macros over the core. From the synthesized netlist
+(79,449 cells at ``LANES = 4``):
+
+================================  ==============
+figure                            value
+================================  ==============
+standard cell area                12,031 um2
+macro area                        10,329 um2
+core area at 56%                  39,927 um2
+core (605 rows by 4,538 sites)    245.05 x 163.35 um
+die, with row and site margins    251.53 x 167.67 um
+================================  ==============
+
+Data flows from west to east. The two intake macros stand face to face at
+the west edge behind the pilot input registers, since two 84 um macros cannot
+stack in a 163 um core. The eight residual banks form four face-to-face pairs
+in a 2 by 2 block in the middle, each pair sharing an 18 um channel that holds
+both macros' own registers. A channel must be at least 14 um wide, because
+narrower rows beside a macro get no tap cells. The lanes are placed around the
+bank block, and the kernel table faces them. The Gram and Cholesky store and
+the two atom lists stand at the east, the atom lists on the east edge beside
+the atom stream pins. The ring node, its synchronizers and the scan pins lie
+along the south edge, and ``core_clk`` enters at the southwest corner.
+
+Each crossbar stage runs register to register over at most 200 um of
+buffered wire, about 490 ps at SS with three multiplexer levels, setup,
+uncertainty and OCV. The layout check reports that distance for every
+crossbar path after global placement, and holds the lanes' local density at
+70% or below.
+
+Signals route on M2 to M7, and M1 serves the cell pins. The grid uses the
+M1 and M2 rails and straps on M8 and M9 only, joined by via stacks, and
+reaches each macro's M4 supply pins through stacks from M8 straps laid over
+the macros. The M9 straps (0.4 um on a 2.4 um pitch) are the block's supply
+pins.
+
+The clock enters at the southwest corner and runs on a pre-placed trunk of
+three large buffers on M6 and M7, with double spacing, to the centre of the
+bank block. The tree grows from there, and the SRAM clock pins hang on the
+register tree, each on its own buffer next to the pin, so that no macro is
+clocked early. The targets are an insertion delay of at most 380 ps and a
+skew of at most 60 ps at every corner, counting the macros' clock pins.

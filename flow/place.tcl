@@ -16,6 +16,9 @@ if {[file exists $scan_stitch_script]} {
 }
 save_stage 4_1_global
 
+# Buffer every signal port, so that each one meets a single cell of known drive and load
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout, then legalize. The fanout limit builds a buffer tree for scan_en, which the
 # flow's constraints leave free.
 estimate_parasitics -placement
