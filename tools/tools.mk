@@ -6,7 +6,7 @@ PNR_DIR ?= $(BUILD)/pnr
 LOG_DIR ?= $(BUILD)/logs
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
-EQUIV_THREADS ?= 4
+EQUIV_THREADS ?= 3
 SIM_THREADS ?= 4
 SIM_SEED ?= 1
 
@@ -47,21 +47,22 @@ unit-%:
 	mkdir -p $(BUILD)/units/$*
 	SYNTH_THREADS=4 gatesyn tools/synth.tcl $* $(BUILD)/units/$* - $(RTL) 2>&1 | tee $(BUILD)/units/$*/synth.log
 
-# Equivalence of the synthesized netlist with the RTL
-# eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the real build
-# folder with its inputs one level down.
+# Equivalence, unit by unit
+# The top is proved with its children as boxes, then each child alone with the parameters that the top gives
+# it. Each unit is synthesized afresh with the settings of synth.tcl, so the flat netlist of synth is not the
+# one compared. eqcheck refuses a path through a symbolic link and inputs in its own folder, so every job runs
+# in the real build folder with its inputs one level down.
 EQUIV_DIR = $(shell realpath -m $(BUILD))/equiv
+space := $(subst ,, )
+comma := ,
+EQUIV_BOXES = che_reset_sync che_intake che_ring che_refit che_atom_out che_seq che_xbar che_lane che_peak
 
-equiv: $(SYNTH_DIR)/che.v
+equiv:
 	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top che $(addprefix --lib ,$(LIBS)) -o $(EQUIV_DIR)/in/ref.v \
-	    --findings $(EQUIV_DIR)/in/findings.txt $(RTL)
-	cp $(SYNTH_DIR)/che.v $(EQUIV_DIR)/in/che.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e "s|@LIBERTY@|$(foreach lib,$(LIBS),'$(lib)',)|; s|,]|]|; s|@THREADS@|$(EQUIV_THREADS)|" \
-	    tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+	mkdir -p $(EQUIV_DIR)
+	printf '%s\n' $(LIBS) > $(EQUIV_DIR)/libs.txt
+	python3 tools/equiv_units.py --out $(EQUIV_DIR) --libs $(EQUIV_DIR)/libs.txt --threads $(EQUIV_THREADS) \
+	    --boxes $(subst $(space),$(comma),$(EQUIV_BOXES)) $(RTL)
 
 # Place and route, one stage a run, each from the database of the one before. A stage is redone when the
 # content of its script, the shared settings or its input database changes.
