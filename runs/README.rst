@@ -39,3 +39,23 @@ otherwise. A dash marks a figure that the run did not produce.
      - 76,668
      - 21,625
      - ``s1_first_synthesis.rst``
+   * - l1, first layout
+     - routed, ECO, finish
+     - +7 (sign-off)
+     - 0
+     - +10 (sign-off)
+     - 0
+     - 0
+     - 79,449 (synthesis)
+     - 14,865
+     - ``l1_first_layout.rst``
+   * - l2, port buffers
+     - routed, ECO, finish, GDS
+     - +2.8 (flow, SS)
+     - -
+     - +9.7 (flow, FF)
+     - 0
+     - 0
+     - 79,449 (synthesis)
+     - -
+     - ``l1_first_layout.rst``
