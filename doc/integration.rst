@@ -52,9 +52,13 @@ Clocks and resets
 
 ``core_clk`` runs at up to 1.47 GHz and ``ring_clk`` at 200 MHz. The two are
 asynchronous, and every crossing between them is inside the block. Both resets
-are active low, asserted asynchronously and released synchronously inside the
-block, and each must be held low for at least 20 ns. They may be asserted
-alone or together in any order.
+are active low and may come from any source, because the block synchronizes
+both edges of each. Each must be held low for at least 20 ns, and its clock
+must run meanwhile. They may be asserted alone or together in any order.
+
+After a core reset the first record on the atom stream is an abort record
+(bit 46 set, with ``atom_tlast``). Have the equalizer discard the packet it
+has open up to and including that record.
 
 After a core reset the intake discards pilot beats up to and including the
 next ``pilot_tlast``. Have the front end send one beat with ``pilot_tlast``

@@ -67,11 +67,17 @@ Atom stream
 
 Each grid sends its records in the order found, with ``atom_tlast`` on the
 last. A grid in which no peak reached the threshold sends one empty record.
+After every core reset, the first record is an abort record. It has
+``atom_tlast`` high, bit 46 set and every other bit zero. The receiver must
+discard the packet it has open, up to and including the abort record, because
+a core reset can cut a grid's records short. With no packet open, the abort
+record alone is discarded.
 
 =====  ===========================================================
 bits   field
 =====  ===========================================================
-63:46  zero
+63:47  zero
+46     abort: first record after a core reset, every other bit zero
 45     empty: the grid found no atom above the threshold
 44:40  angle index
 39:37  angle offset, signed eighths from -4 to +3
@@ -200,10 +206,13 @@ Clearing enable lets the grid in flight finish.
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in its own
-domain. No port completes a transfer at an edge where its domain's reset is
-low: ``pilot_tready`` and ``atom_tvalid`` fall with ``core_rst_n``, and
-``ring_out_valid`` with ``ring_rst_n``.
+Each reset pin is sampled by a synchronizer in its own domain, so both its
+assertion and its release take effect at a clock edge, the third rising edge
+of the domain's clock after the pin changes. The ports and every register of
+the domain enter and leave reset at that same edge. While the domain is in
+reset, ``pilot_tready`` and ``atom_tvalid`` (core) and ``ring_out_valid``
+(ring) are low, so no port completes a transfer. Until that edge, the ports
+keep working, and a transfer in those cycles is a normal transfer.
 
 ==============  ==========================================================
 reset           effect
@@ -218,6 +227,11 @@ reset           effect
 ``ring_rst_n``  returns the ring's registers to their reset values and drops
                 a packet in flight. The core finishes its grid with the set
                 it holds, and the reset values then cross to it.
+                The core starts no grid after a core reset until it has
+                taken the ring's committed set again. The ring sends its set
+                again after every ring reset and every core reset, and a set
+                in flight is held in registers that no reset changes, so the
+                core never copies a word that is changing.
 ==============  ==========================================================
 
 Each reset must be held low for at least 20 ns, which is four ``ring_clk``

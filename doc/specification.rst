@@ -315,26 +315,27 @@ status mirror           free-running request and acknowledge, data held
 core reset state        level through a synchronizer
 ======================  ==============================================
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own domain (``che_reset_sync``). Every other register
-resets synchronously, because no ASAP7 scan flop has an asynchronous reset.
-A second synchronizer in each domain (``u_core_port_rst_sync``,
-``u_ring_port_rst_sync``) drives nothing but the gates of ``pilot_tready``,
-``atom_tvalid`` and ``ring_out_valid``. Its output falls with the pin, so no
-transfer completes at the first edge of a reset, and its low fanout keeps the
-gate off the reset tree's delay. Clock gates (``che_clock_gate``) are forced open while
-their domain's reset is asserted, so that registers behind a closed gate still
-take their synchronous reset. A reset of 20 ns gives every register at least
-13 core edges and four ring edges, which covers the two synchronizer stages
-of the other domain and one handshake step.
+Each reset pin is sampled through two stages of its own domain
+(``che_reset_sync``), for assertion as well as release, and the second stage
+loads two copies. One copy drives every register's synchronous reset and the
+clock gates' override, and the other drives only the gates of
+``pilot_tready``, ``atom_tvalid`` and ``ring_out_valid``. Both copies load at
+the same edge, so the ports and the logic enter and leave reset together, and
+every path from them is timed like any other register's. The port copy's low
+fanout keeps the port gates off the reset tree's delay. Clock gates
+(``che_clock_gate``) are forced open while their domain is in reset, so that
+registers behind a closed gate still take their synchronous reset. A reset of
+20 ns holds every core register in reset for at least 26 core edges and every
+ring register for at least three ring edges, which covers the two
+synchronizer stages of the other domain and one handshake step.
 
 Scan and modes
 --------------
 
 The design is full scan with mux-D scan flops, stitched by location after
 global placement: 15 chains on ``core_clk`` and one on ``ring_clk``, so that no
-chain crosses a domain. The reset synchronizers' flops, which have an
-asynchronous reset, stay out of the chains. In mode ``shift`` both clock pins
+chain crosses a domain. The reset synchronizers' flops stay out of the chains, so that no chain
+passes through a synchronizer. In mode ``shift`` both clock pins
 run at 200 MHz and ``scan_en`` and ``scan_mode`` are held at 1 by case
 analysis. In mode ``func`` both are held at 0. ``scan_mode`` also bypasses the
 reset synchronizers. The flow's own constraints leave ``scan_en`` free, so

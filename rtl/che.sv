@@ -41,8 +41,8 @@ module che #(
   assign scan_out = '0;
 
   // Resets
-  // The port gates take their own synchronizer in each domain, so that they fall with the pin
-  // without waiting on the reset tree of every register.
+  // Each domain's synchronizer gives the port gates a copy of their own, so that they stay off
+  // the reset tree of every register while entering reset at the same edge.
   logic core_rst_n_sync;
   logic ring_rst_n_sync;
   logic core_port_rst_n;
@@ -52,28 +52,16 @@ module che #(
     .clk(core_clk),
     .rst_n_in(core_rst_n),
     .scan_mode(scan_mode),
-    .rst_n_out(core_rst_n_sync)
+    .rst_n_out(core_rst_n_sync),
+    .port_rst_n_out(core_port_rst_n)
   );
 
   che_reset_sync u_ring_rst_sync (
     .clk(ring_clk),
     .rst_n_in(ring_rst_n),
     .scan_mode(scan_mode),
-    .rst_n_out(ring_rst_n_sync)
-  );
-
-  che_reset_sync u_core_port_rst_sync (
-    .clk(core_clk),
-    .rst_n_in(core_rst_n),
-    .scan_mode(scan_mode),
-    .rst_n_out(core_port_rst_n)
-  );
-
-  che_reset_sync u_ring_port_rst_sync (
-    .clk(ring_clk),
-    .rst_n_in(ring_rst_n),
-    .scan_mode(scan_mode),
-    .rst_n_out(ring_port_rst_n)
+    .rst_n_out(ring_rst_n_sync),
+    .port_rst_n_out(ring_port_rst_n)
   );
 
   // Intake

@@ -67,8 +67,8 @@ module che_atom_out (
   // output slots and the queue behind them
   logic slot0_valid;
   logic slot1_valid;
-  logic [46:0] slot0;
-  logic [46:0] slot1;
+  logic [47:0] slot0;
+  logic [47:0] slot1;
   logic show_slot;
   logic [3:0] show_copy;
   logic load_slot;
@@ -81,6 +81,8 @@ module che_atom_out (
   logic [2:0] occupancy;
   logic push;
   logic pop;
+  logic record_pop;
+  logic abort_pending;
   logic buffer_pop;
   logic [46:0] push_entry;
 
@@ -110,7 +112,7 @@ module che_atom_out (
   always_ff @(posedge clk) begin
     if (!rst_n)
       occupancy <= '0;
-    else if (pop)
+    else if (record_pop)
       occupancy <= occupancy + {2'b00, issue} - 3'd1;
     else
       occupancy <= occupancy + {2'b00, issue};
@@ -261,6 +263,7 @@ module che_atom_out (
   assign push = read_in_register;
   assign push_entry = {last_in_register, select_in_register ? list1_read : list0_read};
   assign pop = atom_tvalid && atom_tready;
+  assign record_pop = pop && !abort_pending;
   assign buffer_pop = buffer_count != 3'd0 && (load_slot ? !slot1_valid : !slot0_valid);
   assign load0 = buffer_pop && !load_slot;
   assign load1 = buffer_pop && load_slot;
@@ -284,20 +287,32 @@ module che_atom_out (
       buffer[buffer_write] <= push_entry;
   end
 
-  // fill the slots in turn
+  // Put the abort record in the first slot at every reset. It closes any packet that the
+  // reset cut short at the receiver, which was not reset with the core.
   always_ff @(posedge clk) begin
-    if (load0)
-      slot0 <= buffer[buffer_read];
-    if (load1)
-      slot1 <= buffer[buffer_read];
+    if (!rst_n)
+      slot0 <= {1'b1, 1'b1, 46'd0};
+    else if (load0)
+      slot0 <= {buffer[buffer_read][46], 1'b0, buffer[buffer_read][45:0]};
+    if (!rst_n)
+      slot1[47:46] <= 2'b00;
+    else if (load1)
+      slot1 <= {buffer[buffer_read][46], 1'b0, buffer[buffer_read][45:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      abort_pending <= 1'b1;
+    else if (pop)
+      abort_pending <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load_slot <= 1'b0;
+      load_slot <= 1'b1;
       show_slot <= 1'b0;
       show_copy <= '0;
-      slot0_valid <= 1'b0;
+      slot0_valid <= 1'b1;
       slot1_valid <= 1'b0;
     end else begin
       if (buffer_pop)
@@ -320,10 +335,10 @@ module che_atom_out (
   // Drive the port from the shown slot, never during reset. Copies of show_slot split the
   // select fanout, because the port leaves little time after the clock edge.
   assign atom_tvalid = (show_copy[0] ? slot1_valid : slot0_valid) && port_rst_n;
-  assign atom_tlast = show_copy[0] ? slot1[46] : slot0[46];
-  assign atom_tdata[63:46] = '0;
+  assign atom_tlast = show_copy[0] ? slot1[47] : slot0[47];
+  assign atom_tdata[63:47] = '0;
 
-  for (genvar g = 0; g < 46; g++) begin : g_port_data
+  for (genvar g = 0; g < 47; g++) begin : g_port_data
     assign atom_tdata[g] = show_copy[1 + g / 16] ? slot1[g] : slot0[g];
   end
 
@@ -355,7 +370,7 @@ module che_atom_out (
       grid_sent <= 1'b0;
       grid_cycles <= '0;
     end else begin
-      timing_stage1 <= {4{pop && atom_tlast}};
+      timing_stage1 <= {4{record_pop && atom_tlast}};
       timing_stage2 <= timing_stage1[0];
       timing_stage3 <= {4{timing_stage2}};
       grid_sent <= timing_stage3[0];

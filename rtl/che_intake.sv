@@ -54,8 +54,7 @@ module che_intake (
   logic rdata0_clk;
   logic rdata1_clk;
 
-  // Take beats only while the buffer has room. ready is a copy of !full that stays low until a
-  // cycle after rst_n rises, because the port gate's own reset copy may release first.
+  // take beats only while the buffer has room
   assign pilot_tready = ready && port_rst_n;
   assign grid_ready = full;
 
