@@ -148,13 +148,12 @@ if {$che_mode eq "flow"} {
 }
 
 # Resets
-# Bound core_rst_n at one core period. It is asserted asynchronously, clears the two synchronizer stages
-# directly and gates pilot_tready and atom_tvalid. It is held for at least 20 ns, so one cycle is enough
-# for every register's synchronous reset to see it.
+# Bound core_rst_n at one core period. It is asynchronous and reaches only the first stage of its
+# synchronizer, whose outputs are timed like any register's, so the bound only keeps the pin's wire short.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
-# Drop the hold and removal checks of core_rst_n, which has no phase relation to core_clk.
+# Drop the hold checks of core_rst_n, which has no phase relation to core_clk.
 set_false_path -hold -from [get_ports core_rst_n]
-# Bound ring_rst_n at one ring period, for the same reason in the ring domain, where it gates ring_out_valid.
+# Bound ring_rst_n at one ring period, for the same reason in the ring domain.
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
-# Drop the hold and removal checks of ring_rst_n, which has no phase relation to ring_clk.
+# Drop the hold checks of ring_rst_n, which has no phase relation to ring_clk.
 set_false_path -hold -from [get_ports ring_rst_n]

@@ -30,20 +30,20 @@ make synth SYNTH_THREADS=8 > build/ci/synth.log 2>&1
 code=$?
 gate synthesis $code "$(grep '^synth: cells' build/ci/synth.log)"
 if [ $code -eq 0 ]; then
-    echo "ci: layout through detailed routing"
-    ROUTE_WNS_LIMIT=1000 make pnr-route PNR_THREADS=8 > build/ci/layout.log 2>&1
+    echo "ci: layout through detailed routing and the routed ECO"
+    ROUTE_WNS_LIMIT=1000 make pnr-eco PNR_THREADS=8 > build/ci/layout.log 2>&1
     code=$?
     gate layout $code "$(grep -E '^Error' build/ci/layout.log | tail -1)"
     if [ $code -eq 0 ]; then
-        python3 scripts/route_figures.py build/che/logs/route.log build/che/pnr/route_drc.rpt > build/ci/route_figures.txt
+        python3 scripts/route_figures.py build/che/logs/eco.log build/che/pnr/eco_drc.rpt > build/ci/route_figures.txt
         cat build/ci/route_figures.txt
         for key in $(sed -n 's/^failed: //p' build/ci/route_figures.txt); do
             [ "$key" = none ] || gate "$key" 1 "$(head -1 build/ci/route_figures.txt)"
         done
 
-        # Hold the placed design to the floorplan and scan targets
-        echo "ci: floorplan and scan check"
-        CHECK_STAGE=4_place make layout-checks > build/ci/layout_checks.log 2>&1
+        # Hold the placed design to the floorplan and scan targets, and the routed tree to the clock targets
+        echo "ci: floorplan, scan and clock check"
+        CHECK_STAGE=4_place CLOCK_STAGE=7_eco make layout-checks > build/ci/layout_checks.log 2>&1
         gate layout_checks $? "$(grep -E 'PASS|FAIL' build/ci/layout_checks.log | tail -3 | tr '\n' ' ')"
 
         # Judge constraints and taps on the placed design

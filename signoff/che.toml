@@ -39,3 +39,33 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and scan_mode only bypasses the reset synchronizers"
+
+[[allow]]
+what = "constant_output"
+names = ["atom_tdata[47]", "atom_tdata[48]", "atom_tdata[49]", "atom_tdata[50]", "atom_tdata[51]", "atom_tdata[52]", "atom_tdata[53]", "atom_tdata[54]", "atom_tdata[55]", "atom_tdata[56]", "atom_tdata[57]", "atom_tdata[58]", "atom_tdata[59]", "atom_tdata[60]", "atom_tdata[61]", "atom_tdata[62]", "atom_tdata[63]"]
+reason = "the record format leaves atom_tdata bits 63:47 zero"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_request", "u_ring.config_ack", "u_ring.ctrl_enable", "u_ring.kernel_request",
+        "u_ring.kernel_done_flag", "u_ring.mirror_request", "u_ring.mirror_ack", "u_core_rst_sync.logic_copy"]
+reason = "request and acknowledge toggles, the enable level and the core's reset state, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_hold_count", "u_ring.config_hold_threshold", "u_ring.kernel_hold_addr",
+        "u_ring.kernel_hold_data", "u_ring.snapshot"]
+reason = "held from before the request until the acknowledgement, and taken only on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each pin is sampled by its domain's synchronizer for assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode hands each reset pin straight to its domain's registers, so the tester controls reset directly"
