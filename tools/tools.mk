@@ -92,12 +92,13 @@ $(eval $(call layout_stage,finish,$(PNR_DIR)/7_eco.odb,8_final,flow/ir_drop.tcl)
 
 pnr: pnr-finish
 
-# Layout checks of the project's own, on a saved stage
+# Layout checks of the project's own, on saved stages. The clock check needs a stage with the tree built.
 CHECK_STAGE ?= 8_final
+CLOCK_STAGE ?= $(CHECK_STAGE)
 
 layout-checks:
 	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) -log $(LOG_DIR)/floorplan_check.log tests/flow/floorplan_check.tcl
-	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) -log $(LOG_DIR)/clock_check.log tests/flow/clock_check.tcl
+	CHECK_STAGE=$(CLOCK_STAGE) $(LAYOUT) -log $(LOG_DIR)/clock_check.log tests/flow/clock_check.tcl
 	CHECK_STAGE=4_1_global $(LAYOUT) -log $(LOG_DIR)/crossbar_check.log tests/flow/crossbar_check.tcl
 
 # Write a placed or routed stage as DEF for other tools
