@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was read against the statement of work by reviewers who had no part
-in writing it. Each row is a fault that they showed with a concrete case, and
-every fix is folded into the Binnacle-CHE specification. The last column
+The plan was read against the statement of work before the RTL was written.
+Each row is a fault shown with a concrete case, and every fix is folded into
+the Binnacle-CHE specification. The last column
 names the test or run that covers the row. Where that test has not passed yet,
 the README and ``signoff/pending`` say so.
 
@@ -141,4 +141,71 @@ the README and ``signoff/pending`` say so.
      - moderate
      - No change. The project's own clock script measures both at every
        corner, counting the macros' clock pins.
-     - ``tests/flow/clock_tree.tcl`` on every routed layout.
+     - ``tests/flow/clock_check.tcl`` on every routed layout.
+
+Second review
+-------------
+
+A second reading of the plan gave five more cases. Each held for the plan as
+written. The last column names the bench check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - RC1
+     - A reset asserted 10 ps before a clock edge gates ``pilot_tready``,
+       ``atom_tvalid`` and ``ring_out_valid`` at once, inside the neighbour's
+       setup window, and forces every clock gate open with the same glitch.
+     - serious
+     - Fixed. Each reset pin is sampled through two stages for assertion
+       as well as release, and two copies loaded from the second stage drive
+       the registers, the clock gates' override and the port gates. The ports
+       and the logic enter reset at one edge, on timed paths.
+     - Bench run ``test=resets`` (pins changed just before an edge, ports
+       checked to change only after an edge of their clock) and the sign-off
+       crossings check (scheme reset, func mode).
+   * - RC2
+     - A core reset while a grid's records drain loses the rest of them and
+       their ``atom_tlast``, so the equalizer joins two grids into one packet
+       of up to 17 records.
+     - serious
+     - Fixed. After every core reset the first record is an abort record
+       (bit 46 and ``atom_tlast``), and the receiver discards its open packet
+       up to and including it.
+     - Bench run ``test=resets`` (core reset after five of twelve records,
+       abort record and the next grid's packet checked exactly), and the abort
+       record after every reset in every run.
+   * - RC3
+     - After a core reset alone the core loses its copy of the committed set,
+       while the ring still shows it and sends it only on the next commit.
+     - serious
+     - Already handled. The ring sends its set again after every core and
+       ring reset, and the core starts no grid before it has taken a set.
+     - Bench run ``test=resets`` (count 5 and a threshold committed, core
+       reset alone, next grid checked with that set; ring reset alone, grids
+       move to the reset values).
+   * - RC4
+     - The plan discards beats up to the next ``pilot_tlast`` after an early
+       ``pilot_tlast``, so a short grid also costs the correct grid after it.
+     - moderate
+     - Already handled. An early ``pilot_tlast`` drops only the short grid,
+       and the next beat is beat 0. Discarding up to the next ``pilot_tlast``
+       follows only a missing ``pilot_tlast`` and a core reset.
+     - Bench run ``test=framing`` (short grid followed at once by a whole
+       grid, which must be processed, with ``FRAMES_DROPPED`` one higher).
+   * - RC5
+     - A ring reset clears the committed registers while the core copies them
+       after a request that it still sees, so a count of 12 can be taken as 13.
+     - serious
+     - Already handled. The set and the kernel word cross from registers that
+       no reset changes, loaded only when a request starts. The minimum reset
+       length lets the core see the request withdrawn before they change.
+     - Bench run ``test=config`` (ring reset swept around the copy, every grid
+       with the old, the new or the reset set), and the sign-off crossings
+       check (scheme qualified).
