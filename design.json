@@ -54,6 +54,7 @@
     "top": "che_tb",
     "files": [
       "tb/models/ICGx1_ASAP7_75t_L.v",
+      "tb/models/AO22x1_ASAP7_75t_L.v",
       "tb/che_tb.sv"
     ],
     "inc": [],

@@ -22,8 +22,25 @@ module che_reset_sync (
     port_copy <= stage[1];
   end
 
-  // hand the pin straight through in scan test
-  assign rst_n_out = scan_mode ? rst_n_in : logic_copy;
-  assign port_rst_n_out = scan_mode ? rst_n_in : port_copy;
+  // Hand the pin straight through in scan test. Each select is an instantiated AND-OR cell,
+  // because synthesis may add a consensus term that passes the pin whatever scan_mode holds.
+  logic scan_mode_n;
+  assign scan_mode_n = !scan_mode;
+
+  AO22x1_ASAP7_75t_L u_logic_select (
+    .A1(scan_mode),
+    .A2(rst_n_in),
+    .B1(scan_mode_n),
+    .B2(logic_copy),
+    .Y(rst_n_out)
+  );
+
+  AO22x1_ASAP7_75t_L u_port_select (
+    .A1(scan_mode),
+    .A2(rst_n_in),
+    .B1(scan_mode_n),
+    .B2(port_copy),
+    .Y(port_rst_n_out)
+  );
 
 endmodule

@@ -368,9 +368,10 @@ module che_seq #(
     end
   end
 
+  // Load the kernel word only on a write, because it crosses from the ring and is held only while requested
   always_ff @(posedge clk) begin
-    kt_wdata <= kw_data;
     if (kw_write) begin
+      kt_wdata <= kw_data;
       kt_addr <= kw_addr;
     end else if (refit_running) begin
       kt_addr <= rf_kt_addr;
