@@ -141,10 +141,10 @@ set_dont_touch $::trunk_nets
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $cts_skew_target
 run_hook cts_post_tree
 
-# Hang each macro clock pin on the register tree. Give it a buffer of its own beside the pin, driven by the
-# net that feeds the nearest leaf buffer of its clock, so that it sits as deep in the tree as the registers.
-# Leaf nets drive registers and no further tree buffers; a net higher up that also clocks a few registers
-# would hang the macro far ahead of the rest
+# Hang each macro clock pin on the register tree, through a buffer of its own near the nearest leaf buffer of
+# its clock. Leaf nets drive registers and no further tree buffers or clock gates; a net higher up that also
+# clocks a few registers or gates would hang the macro far ahead of the rest, and the gated branches below a
+# clock gate are never searched, since their clock stops with the gate's enable.
 proc leaf_nets {root} {
     set leaves {}
     set todo [list $root]
@@ -162,7 +162,9 @@ proc leaf_nets {root} {
                 continue
             }
             set master [[$iterm getInst] getMaster]
-            if {[$master isSequential] && ![$master isBlock]} {
+            if {[regexp {^ICG} [$master getName]]} {
+                incr buffers
+            } elseif {[$master isSequential] && ![$master isBlock]} {
                 incr registers
             } elseif {[regexp {^(BUF|CKINV|INV)} [$master getName]]} {
                 incr buffers
@@ -177,6 +179,7 @@ proc leaf_nets {root} {
 }
 
 set macro_buffers {}
+set macro_hookups {}
 foreach pair $macro_clocks {
     lassign $pair inst name
     set root [$block findNet $name]
@@ -198,7 +201,8 @@ foreach pair $macro_clocks {
     set leaf [[driver_of $best] getInst]
     set parent [[$leaf findITerm A] getNet]
     set buffer [odb::dbInst_create $block [$leaf getMaster] clock_macro_[llength $macro_buffers]]
-    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    $buffer setLocation $leaf_x $leaf_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $parent
     set net [odb::dbNet_create $block clock_macro_net_[llength $macro_buffers]]
@@ -206,9 +210,64 @@ foreach pair $macro_clocks {
     [$buffer findITerm Y] connect $net
     $pin connect $net
     lappend macro_buffers $buffer
-    puts [format "  %s clk behind %s, beside %s" [$inst getName] [$buffer getName] [$leaf getName]]
+    lappend macro_hookups [list $buffer $pin $parent $best $leaf_x $leaf_y [expr {round($pin_x)}] [expr {round($pin_y)}]]
 }
 global_connect
+
+# Time the registers' clock pins, and aim each macro at the middle of their arrivals
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return {}
+    }
+    expr {($early + $late) / 2}
+}
+
+set register_arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne {}} {
+        lappend register_arrivals $arrival
+    }
+}
+set register_arrivals [lsort -real $register_arrivals]
+set aim [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+puts [format "register clock arrivals %.1f to %.1f ps at SS, macros aimed at the median, %.1f ps" \
+    [lindex $register_arrivals 0] [lindex $register_arrivals end] $aim]
+
+# Try each macro's buffer fed from the leaf's parent or from the leaf net, beside the leaf or at the pin, and
+# keep the nearest to the aim. A parent feed comes about one loaded leaf stage early, and a long wire from the
+# parent net to the pin came 90 ps late, so no single hook-up suits every macro.
+foreach hookup $macro_hookups {
+    lassign $hookup buffer pin parent leaf_net leaf_x leaf_y pin_x pin_y
+    set choices {}
+    foreach feed [list $parent $leaf_net] {
+        foreach place [list [list $leaf_x $leaf_y] [list $pin_x $pin_y]] {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $feed
+            $buffer setLocation {*}$place
+            estimate_parasitics -placement
+            set arrival [clock_arrival [get_pins [[$pin getInst] getName]/clk]]
+            if {$arrival ne {}} {
+                lappend choices [list [expr {abs($arrival - $aim)}] $arrival $feed $place]
+            }
+        }
+    }
+    if {![llength $choices]} {
+        error "no clock arrival at [[$pin getInst] getName]/clk"
+    }
+    lassign [lindex [lsort -real -index 0 $choices] 0] miss arrival feed place
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    $buffer setLocation {*}$place
+    puts [format "  %s clk behind %s from %s, %.1f ps" [[$pin getInst] getName] [$buffer getName] \
+        [$feed getName] $arrival]
+}
 detailed_placement
 set_dont_touch [lmap inst $macro_buffers { $inst getName }]
 
