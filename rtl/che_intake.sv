@@ -99,7 +99,7 @@ module che_intake (
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      ready <= 1'b0;
+      ready <= 1'b1;
     else
       ready <= !(grid_complete || (full && !grid_release));
   end
