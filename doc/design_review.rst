@@ -187,9 +187,9 @@ written. The last column names the bench check that covers it.
      - serious
      - Already handled. The ring sends its set again after every core and
        ring reset, and the core starts no grid before it has taken a set.
-     - Bench run ``test=resets`` (count 5 and a threshold committed, core
-       reset alone, next grid checked with that set; ring reset alone, grids
-       move to the reset values).
+     - Bench run ``test=ring`` (count 5 and a threshold committed, core
+       reset alone, next grid checked with that set; ring reset alone while
+       a grid runs, the next grid with the reset values).
    * - RC4
      - The plan discards beats up to the next ``pilot_tlast`` after an early
        ``pilot_tlast``, so a short grid also costs the correct grid after it.
@@ -206,6 +206,8 @@ written. The last column names the bench check that covers it.
      - Already handled. The set and the kernel word cross from registers that
        no reset changes, loaded only when a request starts. The minimum reset
        length lets the core see the request withdrawn before they change.
-     - Bench run ``test=config`` (ring reset swept around the copy, every grid
-       with the old, the new or the reset set), and the sign-off crossings
-       check (scheme qualified).
+     - Bench run ``test=config`` (ring reset one and four ring cycles after
+       a commit as a grid ends, every grid with the old, the new or the reset
+       set), and the sign-off crossings check (scheme qualified). Two limits
+       are noted in the testbench guide: the old and the reset set give the
+       same records there, and a torn kernel word shows only in the next grid.

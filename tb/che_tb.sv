@@ -34,6 +34,7 @@ module che_tb;
   localparam int MAX_SLOTS = 12;
   localparam int SLOT_RECORDS = 16;
   localparam logic [63:0] EMPTY_RECORD = 64'h0000_2000_0000_0000;
+  localparam logic [63:0] ABORT_RECORD = 64'h0000_4000_0000_0000;
   localparam logic [63:0] NO_RECORD = 64'hffff_ffff_ffff_ffff;
   localparam int EXPECT_EMPTY = -1;
   localparam int EXPECT_NONE = -2;
@@ -107,6 +108,33 @@ module che_tb;
   int ring_reset_count = 0;
   longint core_cycle = 0;
 
+  // Reset state that the ports must show. Each pin takes effect at the third rising edge of
+  // its own clock after it changes, and straight away while scan_mode bypasses the synchronizers.
+  logic [2:0] core_pin_history = '0;
+  logic [2:0] ring_pin_history = '0;
+  realtime core_edge_time = 0.0;
+  realtime ring_edge_time = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+    core_pin_history <= {core_pin_history[1:0], core_rst_n === 1'b1};
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edge_time = $realtime;
+    ring_pin_history <= {ring_pin_history[1:0], ring_rst_n === 1'b1};
+  end
+
+  function automatic bit core_held();
+    if (scan_mode === 1'b1) return core_rst_n !== 1'b1;
+    return core_pin_history[2] !== 1'b1;
+  endfunction
+
+  function automatic bit ring_held();
+    if (scan_mode === 1'b1) return ring_rst_n !== 1'b1;
+    return ring_pin_history[2] !== 1'b1;
+  endfunction
+
   // Report a fault and carry on
   function automatic void fail(string message);
     errors++;
@@ -132,6 +160,22 @@ module che_tb;
     fail(message);
     finish_run();
   endtask
+
+  // Check that the handshake outputs move only at a rising edge of their own clock, never with a reset pin
+  always @(pilot_tready) begin
+    if (checks_armed && scan_mode === 1'b0 && $realtime != core_edge_time)
+      fail($sformatf("pilot_tready changed to %b away from a core_clk edge", pilot_tready));
+  end
+
+  always @(atom_tvalid) begin
+    if (checks_armed && scan_mode === 1'b0 && $realtime != core_edge_time)
+      fail($sformatf("atom_tvalid changed to %b away from a core_clk edge", atom_tvalid));
+  end
+
+  always @(ring_out_valid) begin
+    if (checks_armed && scan_mode === 1'b0 && $realtime != ring_edge_time)
+      fail($sformatf("ring_out_valid changed to %b away from a ring_clk edge", ring_out_valid));
+  end
 
   // ---------------------------------------------------------------------------
   // Test data
@@ -325,11 +369,41 @@ module che_tb;
     expect_second.push_back(second);
   endfunction
 
-  // A core reset loses the grids in flight and the buffered one
+  // A core reset loses the grids in flight and the buffered one. The records of a packet that
+  // it cut stay open until the abort record closes them, as the receiver does.
   function automatic void drop_expected_grids();
     expect_first.delete();
     expect_second.delete();
-    grid_records.delete();
+  endfunction
+
+  // Take one record from the atom stream
+  bit abort_due = 1'b1;
+  int aborts_seen = 0;
+
+  function automatic void take_record(logic [63:0] record, logic last);
+    if (abort_due) begin
+      abort_due = 1'b0;
+      if (record !== ABORT_RECORD || last !== 1'b1) begin
+        fail($sformatf("first record after a core reset is %h with atom_tlast %b, expected the abort record %h",
+                       record, last, ABORT_RECORD));
+      end
+    end else if (record[46] === 1'b1) begin
+      fail($sformatf("abort record %h with no core reset before it", record));
+    end
+    if (record[46] === 1'b1) begin
+      aborts_seen++;
+      if (grid_records.size() > 0) note($sformatf("abort record closes a cut packet of %0d records", grid_records.size()));
+      grid_records.delete();
+      last_progress_cycle = core_cycle;
+      return;
+    end
+    grid_records.push_back(record);
+    last_progress_cycle = core_cycle;
+    if (last === 1'b1) close_grid();
+    else if (grid_records.size() > 12) begin
+      fail("a grid sent more than 12 records without atom_tlast");
+      grid_records.delete();
+    end
   endfunction
 
   task automatic wait_grids_done();
@@ -357,25 +431,58 @@ module che_tb;
   logic [127:0] pilot_held_data = '0;
   logic pilot_held_last = 1'b0;
 
+  longint atom_records_moved = 0;
+  bit core_was_held = 1'b1;
+  bit ready_after_reset = 1'b0;
+  int ready_wait = 0;
+
   task automatic core_monitor();
     forever begin
       @(negedge core_clk);
       #(period_ns / 4.0);
       core_cycle++;
       if (checks_armed) begin
-        if (core_rst_n !== 1'b1) begin
-          if (pilot_tready !== 1'b0) fail("pilot_tready is high while core_rst_n is low");
-          if (atom_tvalid !== 1'b0) fail("atom_tvalid is high while core_rst_n is low");
+        if (core_held()) begin
+          if (pilot_tready !== 1'b0) fail("pilot_tready is high while the core is in reset");
+          if (atom_tvalid !== 1'b0) fail("atom_tvalid is high while the core is in reset");
+
+          // The reset has just taken effect
+          if (!core_was_held) begin
+            drop_expected_grids();
+            abort_due = 1'b1;
+          end
+          core_was_held = 1'b1;
           atom_waiting = 1'b0;
           pilot_waiting = 1'b0;
         end else begin
           if ($isunknown(pilot_tready)) fail("pilot_tready is unknown");
           if ($isunknown(atom_tvalid)) fail("atom_tvalid is unknown");
 
+          // The intake is empty and discarding when the reset ends, so it must take beats at once
+          if (core_was_held) begin
+            ready_after_reset = scan_mode === 1'b0;
+            ready_wait = 0;
+          end
+          core_was_held = 1'b0;
+          if (ready_after_reset) begin
+            if (pilot_tready === 1'b1) begin
+              if (ready_wait > 0)
+                fail($sformatf("pilot_tready rose %0d core_clk cycles after the core reset ended, expected in the first",
+                               ready_wait));
+              ready_after_reset = 1'b0;
+            end else if (ready_wait == 100) begin
+              fail("pilot_tready still low 100 cycles after the core reset ended");
+              ready_after_reset = 1'b0;
+            end
+            ready_wait++;
+          end
+
           // Check the atom stream rules
           if (atom_tvalid === 1'b1) begin
             if ($isunknown({atom_tdata, atom_tlast})) fail("atom_tdata or atom_tlast is unknown");
-            if (atom_tdata[63:46] !== 18'd0) fail($sformatf("atom_tdata bits 63:46 are %h", atom_tdata[63:46]));
+            if (atom_tdata[63:47] !== 17'd0) fail($sformatf("atom_tdata bits 63:47 are %h", atom_tdata[63:47]));
+            if (atom_tdata[46] === 1'b1 && (atom_tdata !== ABORT_RECORD || atom_tlast !== 1'b1))
+              fail($sformatf("abort record %h with atom_tlast %b has other bits set", atom_tdata, atom_tlast));
             if (atom_tdata[45] === 1'b1 && atom_tdata !== EMPTY_RECORD)
               fail($sformatf("empty record %h has other bits set", atom_tdata));
           end
@@ -388,7 +495,8 @@ module che_tb;
           atom_held_data = atom_tdata;
           atom_held_last = atom_tlast;
 
-          // Check the bench's own pilot stream
+          // Check the bench's own pilot stream; the bench withdraws its beat when it asserts the reset pin
+          if (core_rst_n !== 1'b1) pilot_waiting = 1'b0;
           if (pilot_waiting && (pilot_tvalid !== 1'b1 || pilot_tdata !== pilot_held_data || pilot_tlast !== pilot_held_last))
             fail("bench changed a pilot beat before it moved");
           pilot_waiting = pilot_tvalid === 1'b1 && pilot_tready !== 1'b1;
@@ -398,13 +506,8 @@ module che_tb;
           // Count beats and collect records
           if (pilot_tvalid === 1'b1 && pilot_tready === 1'b1) pilot_beats_moved++;
           if (atom_tvalid === 1'b1 && atom_tready === 1'b1) begin
-            grid_records.push_back(atom_tdata);
-            last_progress_cycle = core_cycle;
-            if (atom_tlast === 1'b1) close_grid();
-            else if (grid_records.size() > 12) begin
-              fail("a grid sent more than 12 records without atom_tlast");
-              grid_records.delete();
-            end
+            atom_records_moved++;
+            take_record(atom_tdata, atom_tlast);
           end
         end
       end
@@ -422,6 +525,7 @@ module che_tb;
   logic [15:0] ring_out_header = '0;
   bit ring_out_in_read = 1'b0;
   logic [23:0] ring_responses [$];
+  longint ring_valid_outputs = 0;
 
   // Expected output for a header that arrives at the node
   function automatic logic [15:0] forwarded_header(logic [15:0] header);
@@ -442,8 +546,8 @@ module che_tb;
       @(negedge ring_clk);
       #(RING_PERIOD_NS / 4.0);
       if (checks_armed) begin
-        if (ring_rst_n !== 1'b1) begin
-          if (ring_out_valid !== 1'b0) fail("ring_out_valid is high while ring_rst_n is low");
+        if (ring_held()) begin
+          if (ring_out_valid !== 1'b0) fail("ring_out_valid is high while the ring is in reset");
           ring_was_in_reset = 1'b1;
           ring_replace_next = 1'b0;
           ring_out_in_read = 1'b0;
@@ -478,6 +582,7 @@ module che_tb;
 
           // Collect read responses
           if (ring_out_valid === 1'b1) begin
+            ring_valid_outputs++;
             if (ring_out_start === 1'b1) begin
               ring_out_header = ring_out_data;
               ring_out_in_read = ring_out_data[15] && ring_out_data[14:12] == CMD_READ;
@@ -645,7 +750,7 @@ module che_tb;
   // Offer one beat at a falling edge and wait until it moves
   task automatic pilot_beat(logic [127:0] data, bit last, output bit moved);
     int epoch;
-    bit take;
+    longint moved_so_far;
     int waited;
     epoch = core_reset_count;
     moved = 1'b0;
@@ -654,9 +759,9 @@ module che_tb;
     pilot_tdata = data;
     pilot_tlast = last;
     forever begin
-      take = pilot_tready === 1'b1 && core_rst_n === 1'b1;
+      moved_so_far = pilot_beats_moved;
       @(negedge core_clk);
-      if (take) begin
+      if (pilot_beats_moved != moved_so_far) begin
         moved = 1'b1;
         break;
       end
@@ -704,6 +809,7 @@ module che_tb;
 
   int atom_ready_mode = 0;
 
+  // Modes: 0 ready, 1 random, 2 stalled, 3 driven by the test.
   // Random mode changes its pattern every few thousand cycles: fast toggling, short stalls, long stalls
   task automatic atom_ready_driver();
     int run;
@@ -720,6 +826,8 @@ module che_tb;
         atom_tready = 1'b1;
       end else if (atom_ready_mode == 2) begin
         atom_tready = 1'b0;
+      end else if (atom_ready_mode == 3) begin
+        // the test drives atom_tready itself
       end else begin
         if (style_cycles == 0) begin
           style = $urandom_range(2);
@@ -754,23 +862,31 @@ module che_tb;
     #(RING_PERIOD_NS * (0.1 + 0.3 * $urandom_range(1000) / 1000.0));
   endtask
 
-  task automatic assert_core_reset();
+  // Lower a reset pin and leave the streams as they are
+  function automatic void lower_core_pin();
     core_rst_n = 1'b0;
     core_reset_count++;
+  endfunction
+
+  function automatic void lower_ring_pin();
+    ring_rst_n = 1'b0;
+    ring_reset_count++;
+    committed_count = 12;
+    committed_threshold = '0;
+  endfunction
+
+  task automatic assert_core_reset();
+    lower_core_pin();
     pilot_tvalid = 1'b0;
     atom_ready_mode = 2;
     atom_tready = 1'b0;
-    drop_expected_grids();
   endtask
 
   // The ring's registers return to their reset values
   task automatic assert_ring_reset();
-    ring_rst_n = 1'b0;
-    ring_reset_count++;
+    lower_ring_pin();
     ring_in_valid = 1'b0;
     ring_in_start = 1'b0;
-    committed_count = 12;
-    committed_threshold = '0;
   endtask
 
   // Release at a falling edge once the reset has been low for length_ns
@@ -821,6 +937,31 @@ module che_tb;
     ring_idle(RING_IDLE_AFTER_RESET);
   endtask
 
+  // Send a packet whose flits keep coming while the ring reset pin falls, so that the reset takes
+  // effect after flit cut - 1 has gone in. The caller holds the ring at a falling edge.
+  task automatic send_cut_packet(int length, int cut);
+    real start;
+    for (int slot = -3; slot <= cut; slot++) begin
+      ring_in_valid = slot >= 0 && slot < length;
+      ring_in_start = slot == 0;
+      ring_in_data = (slot >= 0 && slot < length) ? flits[slot] : 16'($urandom);
+
+      // Lower the pin after the edge that takes flit cut - 3, so the third edge after it takes flit cut
+      if (slot == cut - 3) begin
+        @(posedge ring_clk);
+        #(RING_PERIOD_NS * 0.2);
+        lower_ring_pin();
+        start = $realtime;
+      end
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_start = 1'b0;
+    release_ring_reset(start);
+    ring_owner_epoch = ring_reset_count;
+    ring_idle(RING_IDLE_AFTER_RESET);
+  endtask
+
   // Read one register in the first cycle that the ring allows; the caller holds the ring
   task automatic first_read(logic [7:0] address, logic [15:0] wanted, string what);
     logic [15:0] value;
@@ -860,7 +1001,7 @@ module che_tb;
     core_early_point();
     start = $realtime;
     assert_core_reset();
-    @(negedge core_clk);
+    repeat (4) @(negedge core_clk);
     scan_mode = mode;
     release_core_reset(start);
     waited = 0;
@@ -1155,6 +1296,7 @@ module che_tb;
     int slot;
     int dropped;
     bit complete;
+    bit moved;
     logic [15:0] value;
     slot = load_case("single_1_1");
     bring_up();
@@ -1177,6 +1319,21 @@ module che_tb;
     pilot_strict = 1'b0;
     queue_grid(slot);
     run_sequence();
+
+    // Early tlast with a whole grid straight after it and no lone beat between: only the short grid is lost
+    note("tlast early on beat 300, then a whole grid at once");
+    pilot_strict = 1'b1;
+    expect_grid(slot);
+    @(negedge core_clk);
+    for (int beat = 0; beat < 301 + GRID_BEATS; beat++) begin
+      int source;
+      source = beat < 301 ? beat : beat - 301;
+      pilot_beat(pilot_mem[slot*GRID_BEATS + source], beat == 300 || beat == 300 + GRID_BEATS, moved);
+    end
+    pilot_strict = 1'b0;
+    dropped++;
+    wait_grids_done();
+    check_frames_dropped(dropped, "early tlast followed at once by a whole grid");
 
     // Late tlast on beat 600 drops the grid and a discarded run
     note("tlast late on beat 600");
@@ -1242,7 +1399,11 @@ module che_tb;
     logic [7:0] burst [5];
     logic [15:0] burst_value [5];
     bit reads_done;
+    int zero_slot;
+    int workload_slot;
     slot = load_case("single_1_1");
+    zero_slot = load_case("all_zero");
+    workload_slot = load_case("workload");
     bring_up(1'b0);
 
     // Reset values and unlisted registers
@@ -1377,18 +1538,21 @@ module che_tb;
     reg_write(REG_ERROR, 16'h0001);
     check_reg(REG_ERROR, 16'h0000, "bit 0 cleared");
 
-    // Packets cut by a ring reset after each flit; the kernel words carry garbage
+    // Packets cut by a ring reset after each flit. A kernel packet cut short carries garbage and
+    // must not land. From the ninth flit on, the word may land or not, so it carries the table's
+    // own word, and a torn write shows in the grids below. Cuts 10 to 16 end the packet 1 to 7
+    // cycles before the reset takes effect, across the time that the write stays in flight.
     note("packets cut by a ring reset");
     for (int packet = 0; packet < 2; packet++) begin
-      for (int cut = 1; cut <= (packet == 0 ? 2 : 9); cut++) begin
+      for (int cut = 1; cut <= (packet == 0 ? 3 : 16); cut++) begin
+        logic [7:0] address;
+        address = cut % 2 == 1 ? 8'd32 : 8'd128;
         ring_acquire();
-        flits[0] = packet == 0 ? header(CMD_WRITE, REG_THRESH_LO) : header(CMD_KERNEL, cut % 2 == 1 ? 8'd32 : 8'd128);
-        for (int i = 1; i < 9; i++) flits[i] = 16'($urandom);
-        ring_send(cut - 1);
-        ring_in_valid = 1'b1;
-        ring_in_start = cut == 1;
-        ring_in_data = flits[cut - 1];
-        pulse_ring_reset();
+        flits[0] = packet == 0 ? header(CMD_WRITE, REG_THRESH_LO) : header(CMD_KERNEL, address);
+        for (int i = 1; i < 16; i++) flits[i] = 16'($urandom);
+        if (packet == 1 && cut >= 9)
+          for (int i = 0; i < 8; i++) flits[i + 1] = kernel_words[address][16*i +: 16];
+        send_cut_packet(packet == 0 ? 2 : 9, cut);
         first_read(REG_THRESH_LO, 16'h0000, $sformatf("packet %0d cut after flit %0d", packet, cut));
         ring_release();
         check_reg(REG_ERROR, 16'h0000, $sformatf("packet %0d cut after flit %0d", packet, cut));
@@ -1417,10 +1581,12 @@ module che_tb;
     reg_write(REG_ERROR, 16'h0004);
     wait_grids_done();
 
-    // A grid after the refused and cut writes shows the table intact
+    // A grid after the refused and cut writes shows the table intact. It runs with a count of 5,
+    // which gives the case's own record because the threshold stops it after one atom.
     enable_core();
-    queue_grid(slot);
+    queue_grid(slot, 5);
     run_sequence();
+    check_grid_status(expected_count[slot], 1, "count 5");
     settle_status();
     check_reg(REG_GRIDS_DONE, 16'd2, "after two grids");
 
@@ -1448,7 +1614,7 @@ module che_tb;
         check_reg(REG_LANE_POINTS_LO, 16'h0000, "core in reset");
         check_reg(REG_FRAMES_DROPPED, 16'h0000, "core in reset");
         check_reg(REG_CTRL, 16'h0001, "core in reset");
-        check_reg(REG_ATOM_COUNT, 16'(config_count[slot]), "core in reset");
+        check_reg(REG_ATOM_COUNT, 16'd5, "core in reset");
         reads_done = 1'b1;
 
         // The values from before the reset are more than 20 ring cycles old, so no read may show them
@@ -1460,8 +1626,45 @@ module che_tb;
     check_reg(REG_GRIDS_DONE, 16'h0000, "after the core reset");
     reg_read(REG_STATUS, value);
     if (value[0] !== 1'b0) fail("STATUS bit 0 still set after the core reset");
-    queue_grid(slot);
+
+    // The core reset alone leaves the committed set, so the grid runs with a count of 5 and the
+    // case's threshold. The ring's reset values would take more atoms.
+    note("grid after a core reset alone, with the set committed before it");
+    queue_grid(slot, 5);
     run_sequence();
+    check_grid_status(expected_count[slot], 1, "count 5 kept over a core reset");
+
+    // A ring reset alone while a grid runs. That grid keeps its set, the next may take either, and
+    // the one after must run with the reset values (count 12, threshold 0). The workload case stops
+    // at its count of 12 above a threshold of 2,000, so its records hold for threshold 0 as well.
+    note("ring reset alone while a grid runs with count 5 and threshold 0xffffffff");
+    set_config(5, 32'hffff_ffff);
+    expect_grid(EXPECT_EMPTY);
+    send_grid(zero_slot);
+    fork
+      begin
+        expect_grid(EXPECT_EMPTY, workload_slot);
+        send_grid(workload_slot);
+      end
+      begin
+        repeat (200) @(negedge core_clk);
+        ring_reset_in_traffic();
+        first_read(REG_ATOM_COUNT, 16'd12, "first header after a ring reset with a set committed");
+        ring_release();
+        enable_core();
+      end
+    join
+    wait_grids_done();
+    if (last_match == 0) note("the grid after the ring reset ran with the committed set");
+    else note("the grid after the ring reset ran with the reset values");
+
+    // Once a grid has run with the reset values the core holds them, so only the committed set
+    // calls for the grid after next
+    if (last_match == 0) begin
+      queue_grid(workload_slot, 12, 0);
+      run_sequence();
+    end
+    check_grid_status(12, 0, "grid after the ring reset with the reset values");
   endtask
 
   // Shadow writes and COMMIT around a grid start; must is 0 (old set), 1 (new set) or 2 (either)
@@ -1533,8 +1736,19 @@ module che_tb;
     bit saw_old;
     bit saw_new;
     string line;
+    int zero_slot;
+    int workload_slot;
+    longint mark;
+    longint grid_length;
+    int reset_trials;
+    int reset_first;
+    int reset_step;
+    int reset_cut;
+    string taken;
 
     slot = load_case("close_paths");
+    zero_slot = load_case("all_zero");
+    workload_slot = load_case("workload");
     count_a = config_count[slot];
     threshold_a = config_threshold[slot];
     expect_a = slot;
@@ -1552,6 +1766,14 @@ module che_tb;
     void'($value$plusargs("config_first=%d", first));
     void'($value$plusargs("config_last=%d", last));
     void'($value$plusargs("config_step=%d", step));
+    reset_trials = 2;
+    reset_first = seed % 2 == 1 ? -78 : -86;
+    reset_step = seed % 2 == 1 ? 8 : 24;
+    reset_cut = 0;
+    void'($value$plusargs("reset_trials=%d", reset_trials));
+    void'($value$plusargs("reset_first=%d", reset_first));
+    void'($value$plusargs("reset_step=%d", reset_step));
+    void'($value$plusargs("reset_cut=%d", reset_cut));
     bring_up();
     enable_core();
     set_config(count_a, threshold_a);
@@ -1578,14 +1800,181 @@ module che_tb;
     end
     note({"offset and set taken:", line});
     if (!saw_old || !saw_new) note("the window did not straddle the commit; move it with +config_first and +config_last");
+
+    // Ring reset a few cycles after a COMMIT that lands as an all_zero grid ends and a buffered
+    // workload grid starts. The old set (12, 2,000) and the reset values (12, 0) both give the
+    // workload's records, and the new set (1, 0xffffffff) gives one empty record. A count other
+    // than 12 under threshold 2,000 or 0, or a threshold of 0x0000ffff, gives neither. A mix that
+    // keeps the new upper threshold half also gives one empty record, so it goes unseen.
+    // The COMMIT starts offset cycles from the point where the all_zero grid sends its record.
+    note("ring reset around the copy of a new set at a grid start");
+    wait_grids_done();
+    set_config(config_count[workload_slot], config_threshold[workload_slot]);
+    expect_grid(EXPECT_EMPTY);
+    send_grid(zero_slot);
+    mark = core_cycle;
+    while (atom_tvalid !== 1'b1) @(negedge core_clk);
+    grid_length = core_cycle - mark;
+    wait_grids_done();
+    note($sformatf("the all_zero grid sends its record %0d cycles after its last beat", grid_length));
+    line = "";
+    for (int trial = 0; trial < reset_trials; trial++) begin
+      int offset;
+      int cut;
+      offset = reset_first + reset_step * trial;
+      cut = reset_cut > 0 ? reset_cut : (trial % 2 == 0 ? 6 : 3);
+      wait_grids_done();
+      set_config(config_count[workload_slot], config_threshold[workload_slot]);
+      write_config(1, 32'hffff_ffff);
+      expect_grid(EXPECT_EMPTY);
+      send_grid(zero_slot);
+      mark = core_cycle;
+      fork
+        begin
+          expect_grid(workload_slot, EXPECT_EMPTY);
+          send_grid(workload_slot);
+        end
+        begin
+          ring_acquire();
+          while (core_cycle < mark + grid_length + longint'(offset)) @(negedge ring_clk);
+          flits[0] = header(CMD_WRITE, REG_COMMIT);
+          flits[1] = 16'h0001;
+          send_cut_packet(2, cut);
+          first_read(REG_ATOM_COUNT, 16'd12, "first header after a ring reset that followed a COMMIT");
+          ring_release();
+          enable_core();
+        end
+      join
+      wait_grids_done();
+      if (last_match == 0) taken = "old or reset";
+      else if (last_match == 1) taken = "new";
+      else taken = "bad";
+      line = {line, $sformatf(" %0d/%0d:%s", offset, cut, taken)};
+    end
+    note({"COMMIT offset/ring reset cut and set taken:", line});
+  endtask
+
+  // Core reset pin falling 10 ps before a core_clk edge while a 12-atom grid drains its records
+  // and the next grid streams at full rate. The equalizer has taken records 1 to 5, and with
+  // drain set it takes more records up to the edge where the reset acts.
+  task automatic cut_streams(int drained, int streamed, bit drain);
+    int stop_beat;
+    int beat;
+    int waited;
+    int checked_before;
+    int aborts_before;
+    longint moved_so_far;
+    longint records_before;
+    longint beats_at_pin;
+    longint records_at_pin;
+    real start;
+
+    // Hold the drained grid's records in a list
+    wait_grids_done();
+    set_config(config_count[drained], config_threshold[drained]);
+    atom_ready_mode = 3;
+    atom_tready = 1'b0;
+    expect_grid(drained);
+    send_grid(drained);
+    waited = 0;
+    while (atom_tvalid !== 1'b1 && waited < GRID_TIMEOUT_CYCLES) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (atom_tvalid !== 1'b1) abort_run($sformatf("no record of %s after %0d cycles", slot_name[drained], waited));
+
+    // Take records 1 to 5
+    checked_before = grids_checked;
+    aborts_before = aborts_seen;
+    records_before = atom_records_moved;
+    atom_tready = 1'b1;
+    while (atom_records_moved - records_before < 5) @(negedge core_clk);
+    atom_tready = 1'b0;
+    repeat (4) @(negedge core_clk);
+
+    // Stream the next grid and lower the pin 10 ps before an edge
+    stop_beat = $urandom_range(400, 40);
+    beat = 0;
+    beats_at_pin = -1;
+    records_at_pin = 0;
+    pilot_tvalid = 1'b1;
+    pilot_tdata = pilot_mem[streamed*GRID_BEATS];
+    pilot_tlast = 1'b0;
+    while (!core_held()) begin
+      moved_so_far = pilot_beats_moved;
+      if (beat == stop_beat - 2 && drain) atom_tready = 1'b1;
+      if (beat == stop_beat && beats_at_pin < 0) begin
+        beats_at_pin = pilot_beats_moved;
+        records_at_pin = atom_records_moved;
+        #(period_ns / 2.0 - 0.010);
+        lower_core_pin();
+        start = $realtime;
+      end
+      @(negedge core_clk);
+      if (pilot_beats_moved != moved_so_far) begin
+        beat++;
+        pilot_tdata = pilot_mem[streamed*GRID_BEATS + beat];
+      end
+    end
+    pilot_tvalid = 1'b0;
+    atom_tready = 1'b0;
+    if (pilot_beats_moved - beats_at_pin != 3)
+      fail($sformatf("%0d pilot beats moved at the edges after the pin fell, expected 3 (the reset acts at the third)",
+                     pilot_beats_moved - beats_at_pin));
+    note($sformatf("core reset pin fell before beat %0d; %0d beats and %0d records moved before the reset acted",
+                   stop_beat, pilot_beats_moved - beats_at_pin, atom_records_moved - records_at_pin));
+
+    // The abort record must close the cut packet, and the next grid must come out whole
+    release_core_reset(start);
+    send_sync_beat();
+    queue_grid(streamed);
+    run_sequence();
+    if (aborts_seen != aborts_before + 1) fail($sformatf("%0d abort records after one core reset", aborts_seen - aborts_before));
+    if (grids_checked != checked_before + 1)
+      fail($sformatf("%0d grids judged after the cut packet, expected only the next grid", grids_checked - checked_before));
+    check_frames_dropped(1, "lone tlast beat and a whole grid after the core reset");
+  endtask
+
+  // Ring reset pin falling 10 ps before a ring_clk edge while packets for other nodes pass.
+  // Flits keep passing at the first two edges after the pin falls and stop at the third.
+  task automatic cut_ring_traffic();
+    int fall_at;
+    longint outputs_at_pin;
+    real start;
+    fall_at = $urandom_range(12, 3);
+    outputs_at_pin = 0;
+    ring_acquire();
+    for (int i = 0; !ring_held() || i <= fall_at; i++) begin
+      ring_in_valid = 1'b1;
+      ring_in_start = i % 2 == 0;
+      ring_in_data = i % 2 == 0 ? header(CMD_WRITE, REG_THRESH_LO, 4'(1 + i % 7)) : 16'($urandom);
+      if (i == fall_at) begin
+        #(RING_PERIOD_NS / 2.0 - 0.010);
+        lower_ring_pin();
+        start = $realtime;
+        outputs_at_pin = ring_valid_outputs;
+      end
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_start = 1'b0;
+    if (ring_valid_outputs - outputs_at_pin != 2)
+      fail($sformatf("%0d valid flits left after the ring reset pin fell, expected 2", ring_valid_outputs - outputs_at_pin));
+    release_ring_reset(start);
+    ring_owner_epoch = ring_reset_count;
+    ring_idle(RING_IDLE_AFTER_RESET);
+    first_read(REG_ATOM_COUNT, 16'd12, "first header after a ring reset in passing traffic");
+    ring_release();
   endtask
 
   task automatic test_resets();
     int slot;
+    int workload_slot;
     int delay;
     int epoch;
     logic [15:0] value;
     slot = load_case("single_1_1");
+    workload_slot = load_case("workload");
     bring_up();
     enable_core();
     set_config(config_count[slot], config_threshold[slot]);
@@ -1698,6 +2087,16 @@ module che_tb;
     queue_grid(slot);
     run_sequence();
     check_grid_status(expected_count[slot], config_stop[slot], "after scan_mode returns low");
+
+    // Resets that fall just before a clock edge in moving traffic
+    note("core reset 10 ps before an edge while both streams move");
+    cut_streams(workload_slot, slot, seed % 2 == 0);
+    note("ring reset 10 ps before an edge while flits pass");
+    cut_ring_traffic();
+    set_config(config_count[slot], config_threshold[slot]);
+    enable_core();
+    queue_grid(slot);
+    run_sequence();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1744,6 +2143,7 @@ module che_tb;
     repeat (200) @(negedge core_clk);
     if (expect_first.size() != 0) fail($sformatf("%0d grids still expected", expect_first.size()));
     if (grid_records.size() != 0) fail($sformatf("%0d records of an unfinished grid", grid_records.size()));
+    if (abort_due) fail("no abort record arrived after the last core reset");
     note($sformatf("%0d grids checked", grids_checked));
     finish_run();
   end
