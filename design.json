@@ -78,7 +78,7 @@
     ],
     "timescale": "1ns/1ps"
   },
-  "spec": "doc/specification.rst",
+  "spec": "doc/plan.rst",
   "model": "model/che_model.py",
   "macros": [
     "fakeram_256x64",

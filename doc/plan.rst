@@ -341,22 +341,53 @@ analysis. In mode ``func`` both are held at 0. ``scan_mode`` also bypasses the
 reset synchronizers. The flow's own constraints leave ``scan_en`` free, so
 that hold repair sees the shift paths.
 
+Clock and supply budgets
+------------------------
+
+A core cycle of 680 ps at SS (0.63 V, 100 C) is spent as follows on a
+register-to-register path:
+
+====================================  ========
+item                                  ps
+====================================  ========
+clock-to-output of a DFFHQN flop      about 90
+setup of the capturing flop           about 20
+setup uncertainty                     20
+5% late derate on a 550 ps path       about 28
+logic and wire                        about 520
+====================================  ========
+
+Synthesis aims at 85% of the period, so that placement, the clock tree and
+the scan muxes find about 100 ps left. The clock tree may add at most 380 ps
+of insertion and 60 ps of skew, counting the macros' clock pins, because the
+port budgets count from the registers' mean clock arrival and skew comes off
+every path.
+
+The static drop may reach 2% of 0.63 V, 12.6 mV, on each rail. The grid of
+M8 and M9 straps over M1 and M2 rails keeps the block's own drop near 1%, so
+that the chip's grid may use the other half.
+
 Floorplan
 ---------
 
 The outline is a 3:2 rectangle at 56% starting utilization, counting
-standard cells and macros over the core. From the synthesized netlist
-(79,449 cells at ``LANES = 4``):
+standard cells and macros over the core. The RTL is frozen, and its
+synthesized netlist (82,027 cells at ``LANES = 4``) gives this outline:
 
 ================================  ==============
 figure                            value
 ================================  ==============
-standard cell area                12,031 um2
+standard cell area                12,250 um2
 macro area                        10,329 um2
-core area at 56%                  39,927 um2
-core (605 rows by 4,538 sites)    245.05 x 163.35 um
-die, with row and site margins    251.53 x 167.67 um
+core area at 56%                  40,319 um2
+core (608 rows by 4,561 sites)    246.29 x 164.16 um
+die, with row and site margins    252.77 x 168.48 um
 ================================  ==============
+
+After the freeze, an RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded in ``runs/``. The floorplan script
+derives the outline from the netlist each time, so synthesis noise of a few
+percent moves it by less than a micron a side.
 
 Data flows from west to east. The two intake macros stand face to face at
 the west edge behind the pilot input registers, since two 84 um macros cannot
