@@ -24,7 +24,7 @@ SS_LIBS = $(foreach vt,LVT RVT SLVT,\
 MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeram_32x46,$(LIB_DIR)/$(macro).lib)
 LIBS = $(SS_LIBS) $(MACRO_LIBS)
 
-.PHONY: synth unit-% equiv pnr $(addprefix pnr-,floorplan pdn place cts route eco finish) sim scan-flush layout-checks xprop FORCE
+.PHONY: synth unit-% equiv equiv-units pnr $(addprefix pnr-,floorplan pdn place cts route eco finish) sim scan-flush layout-checks xprop FORCE
 
 # Synthesis, redone when the content of its inputs changes
 STAMP = scripts/stamp
@@ -47,6 +47,16 @@ unit-%:
 	mkdir -p $(BUILD)/units/$*
 	SYNTH_THREADS=4 gatesyn tools/synth.tcl $* $(BUILD)/units/$* - $(RTL) 2>&1 | tee $(BUILD)/units/$*/synth.log
 
+# Equivalence of the routed netlist, flat, against the RTL. The scan outputs leave both designs, since the
+# RTL ties them low, and scan_en and scan_mode are held at 0.
+EQUIV_NETLIST ?= $(PNR_DIR)/che.v
+
+equiv:
+	mkdir -p $(BUILD)
+	printf '%s\n' $(LIBS) > $(BUILD)/equiv_libs.txt
+	python3 tools/equiv_flat.py --out $(shell realpath -m $(BUILD))/equiv_flat --libs $(BUILD)/equiv_libs.txt \
+	    --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages --threads $(EQUIV_THREADS) $(RTL)
+
 # Equivalence, unit by unit
 # The top is proved with its children as boxes, then each child alone with the parameters that the top gives
 # it. Each unit is synthesized afresh with the settings of synth.tcl, so the flat netlist of synth is not the
@@ -57,7 +67,7 @@ space := $(subst ,, )
 comma := ,
 EQUIV_BOXES = che_reset_sync che_intake che_ring che_refit che_atom_out che_seq che_xbar che_lane che_peak
 
-equiv:
+equiv-units:
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)
 	printf '%s\n' $(LIBS) > $(EQUIV_DIR)/libs.txt

@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+# Flat equivalence of a netlist against the RTL
+
+import argparse
+import json
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--libs", type=pathlib.Path, required=True)
+    parser.add_argument("--netlist", type=pathlib.Path, required=True)
+    parser.add_argument("--stages", type=pathlib.Path)
+    parser.add_argument("--job", type=pathlib.Path, default=pathlib.Path("tools/equiv_flat.yaml"))
+    parser.add_argument("--top", default="che")
+    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("rtl", nargs="+")
+    args = parser.parse_args()
+    folder = args.out.resolve()
+    subprocess.run(["rm", "-rf", str(folder)])
+    (folder / "in").mkdir(parents=True)
+    started = time.time()
+
+    # Copy the netlist, with the scan outputs turned into wires, since the RTL ties them low
+    text = args.netlist.read_text()
+    scanned = re.search(r"^\s*output\s+\[\d+:\d+\]\s+scan_out;", text, re.M) is not None
+    if scanned:
+        text = re.sub(r"^(\s*)output(\s+\[\d+:\d+\]\s+scan_out;)", r"\1wire\2", text, count=1, flags=re.M)
+        text = re.sub(r",\s*scan_out\s*\)", ")", text, count=1)
+        text = re.sub(r"\(\s*scan_out\s*,", "(", text, count=1)
+        text = re.sub(r",\s*scan_out\s*,", ",", text, count=1)
+    (folder / "in" / "net.v").write_text(text)
+    print(f"equiv: {args.netlist} as the netlist, scan outputs {'removed' if scanned else 'absent'}", flush=True)
+
+    # Write the reference
+    libs = [line for line in args.libs.read_text().split() if line]
+    command = ["gatesyn", "ref", "--top", args.top] + [flag for lib in libs for flag in ("--lib", lib)]
+    if scanned:
+        command += ["--remove-port", "scan_out"]
+    command += ["-o", str(folder / "in" / "ref.v"), "--findings", str(folder / "in" / "findings.txt")] + args.rtl
+    with open(folder / "ref.log", "w") as log:
+        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            print("equiv: the reference could not be written, see ref.log")
+            return 1
+    hints = []
+    if args.stages and args.stages.is_dir():
+        subprocess.run(["cp", "-r", str(args.stages), str(folder / "in" / "stages")])
+        hints = ["in/stages"]
+
+    # Fill in the job and compare
+    job = args.job.read_text()
+    job = job.replace("@TOP@", args.top)
+    job = job.replace("@LIBERTY@", ", ".join(f"'{lib}'" for lib in libs))
+    job = job.replace("@HINTS@", ", ".join(f"'{hint}'" for hint in hints))
+    job = job.replace("@THREADS@", str(args.threads))
+    (folder / "job.yaml").write_text(job)
+    print("equiv: comparing ...", flush=True)
+    with open(folder / "run.log", "w") as log:
+        code = subprocess.run(["eqcheck", "--config", "job.yaml"], stdout=log, stderr=subprocess.STDOUT,
+                              cwd=folder).returncode
+    verdict = "no report"
+    report = folder / "report.json"
+    if report.exists():
+        verdict = json.loads(report.read_text()).get("verdict", "no verdict")
+    print(f"equiv: {verdict} (exit {code}) in {time.time() - started:.0f} s", flush=True)
+    if code == 0:
+        print("EQUIV PASS")
+    else:
+        print("EQUIV FAIL")
+    return 0 if code == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
