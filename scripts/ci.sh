@@ -30,8 +30,8 @@ make synth SYNTH_THREADS=8 > build/ci/synth.log 2>&1
 code=$?
 gate synthesis $code "$(grep '^synth: cells' build/ci/synth.log)"
 if [ $code -eq 0 ]; then
-    echo "ci: layout through detailed routing and the routed ECO"
-    ROUTE_WNS_LIMIT=1000 make pnr-eco PNR_THREADS=8 > build/ci/layout.log 2>&1
+    echo "ci: layout through detailed routing, the routed ECO and finishing"
+    ROUTE_WNS_LIMIT=1000 make pnr-finish PNR_THREADS=8 > build/ci/layout.log 2>&1
     code=$?
     gate layout $code "$(grep -E '^Error' build/ci/layout.log | tail -1)"
     if [ $code -eq 0 ]; then
@@ -43,19 +43,19 @@ if [ $code -eq 0 ]; then
 
         # Hold the placed design to the floorplan and scan targets, and the routed tree to the clock targets
         echo "ci: floorplan, scan and clock check"
-        CHECK_STAGE=4_place CLOCK_STAGE=7_eco make layout-checks > build/ci/layout_checks.log 2>&1
+        CHECK_STAGE=4_place CLOCK_STAGE=7_eco CHECK_SPEF=build/che/pnr/7_eco.spef make layout-checks > build/ci/layout_checks.log 2>&1
         gate layout_checks $? "$(grep -E 'PASS|FAIL' build/ci/layout_checks.log | tail -3 | tr '\n' ' ')"
 
         # Judge constraints and taps on the placed design
         echo "ci: early sign-off"
         make early > build/ci/early.log 2>&1
         gate early $? "$(tail -1 build/ci/early.log)"
-    fi
 
-    # Prove the synthesized netlist equal to the RTL
-    echo "ci: equivalence"
-    make equiv > build/ci/equiv.log 2>&1
-    gate equiv_flow $? "$(tail -1 build/ci/equiv.log)"
+        # Prove the routed netlist equal to the RTL, flat
+        echo "ci: equivalence of the routed netlist"
+        make equiv > build/ci/equiv.log 2>&1
+        gate equiv_flow $? "$(grep -E '^equiv: .*exit' build/ci/equiv.log | tail -1)"
+    fi
 fi
 
 wait $bench_pid
