@@ -29,7 +29,13 @@ define_pdn_grid -macro -name macro_grid -cells $macro_masters -voltage_domains C
     -halo [lrepeat 4 $grid_halo]
 add_pdn_stripe -grid macro_grid -layer M8 -width $macro_strap_width -pitch $macro_strap_pitch \
     -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] -offset $macro_strap_offset
-add_pdn_connect -grid macro_grid -layers {M4 M8} -cut_pitch $stack_cut_pitch
+# Cross the macros' M4 lines with M5 straps, and reach M8 from those. A stack straight from M4 to M8 lands on
+# the whole length of the parallel M4 line, and drew 16 um of M7 across the vertical layer, against the
+# rule's 0.64 um.
+add_pdn_stripe -grid macro_grid -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch \
+    -spacing [expr {$macro_m5_pitch / 2 - $macro_m5_width}] -offset $macro_m5_offset
+add_pdn_connect -grid macro_grid -layers {M4 M5}
+add_pdn_connect -grid macro_grid -layers {M5 M8} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid macro_grid -layers {M8 M9} -cut_pitch [list $m8_m9_cut_pitch $m8_m9_cut_pitch]
 
 pdngen -failed_via_report $results_dir/pdn_failed_vias.rpt

@@ -59,6 +59,9 @@ set rail_width 0.018
 set macro_strap_width 0.2
 set macro_strap_pitch 0.768
 set macro_strap_offset 0.332
+set macro_m5_width 0.12
+set macro_m5_pitch 4.0
+set macro_m5_offset 1.0
 set m9_width 0.4
 set m9_pitch 2.4
 set stack_columns 2
