@@ -59,3 +59,33 @@ otherwise. A dash marks a figure that the run did not produce.
      - 79,449 (synthesis)
      - -
      - ``l1_first_layout.rst``
+   * - l3, synchronous reset
+     - routed, ECO, finish, GDS
+     - +12.0 (flow, SS)
+     - 0
+     - +10.2 (flow, FF)
+     - -
+     - 0
+     - 84,315 (synthesis)
+     - 14,921 (sign-off)
+     - ``l3_synchronous_reset.rst``
+   * - l4, reset select cell
+     - routed, ECO, finish, GDS
+     - +15.2 (flow, SS)
+     - 0
+     - +10.2 (flow, FF)
+     - -
+     - 0
+     - 80,967 (synthesis)
+     - -
+     - ``l3_synchronous_reset.rst``
+   * - l5, macro clocks, RTL freeze
+     - routed, ECO, finish, GDS, sign-off
+     - +20.5 (flow, SS)
+     - 0
+     - +10.6 (flow, FF)
+     - 1,612 tracks over adjusted capacity, detailed route clean
+     - 0
+     - 82,027 (synthesis)
+     - 25,173 (design)
+     - ``l3_synchronous_reset.rst``
