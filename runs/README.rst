@@ -89,3 +89,13 @@ otherwise. A dash marks a figure that the run did not produce.
      - 82,027 (synthesis)
      - 25,173 (design)
      - ``l3_synchronous_reset.rst``
+   * - l6, macro grid on M5
+     - routed, ECO, finish, GDS, sign-off
+     - +23.5 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - -
+     - 0 (router and sign-off DRC)
+     - 82,027 (synthesis)
+     - 14,703 (sign-off)
+     - ``l3_synchronous_reset.rst``, ``signoff_l6.txt``

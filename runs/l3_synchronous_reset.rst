@@ -47,8 +47,16 @@ Slack figures are the flow's own after the routed ECO, and the clock figures
 come from the project's clock check on the final database with its
 parasitics. Global routing of l5 left 1,551 edges over their adjusted
 capacity by 1,612 tracks, all with free tracks, and detailed routing ended
-with no violation. Layout l5 is the current one, and its sign-off result is
-in the README.
+with no violation. Sign-off on l5 passed every check but DRC, sdc and goals. DRC found 434
+M7.W.2 markers: the stacks from the M8 straps to each macro's parallel M4
+supply lines spanned the macro's width and drew 16 um of M7 across the
+vertical layer. Limiting the stacks' cut count left the enclosures as long,
+and split cuts cut four banks off VDD. The macro grid now crosses the M4 lines
+with M5 straps (0.12 um, 4 um pitch), and every stack lands on a small
+crossing. Layout l6 then routed with no violation, +18.6 ps at SS and
++10.3 ps at FF in the flow, 28 ps of clock skew, and passed sign-off's DRC.
+Its sign-off figures are in ``signoff.csv`` and its verdict lines in
+``signoff_l6.txt``.
 
 The flat equivalence job proved the routed netlist of l5 equal to the RTL in
 38 s. The same job on a copy with one gate changed ended undecided after 34
