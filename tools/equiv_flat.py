@@ -68,10 +68,13 @@ def main():
     if report.exists():
         verdict = json.loads(report.read_text()).get("verdict", "no verdict")
     print(f"equiv: {verdict} (exit {code}) in {time.time() - started:.0f} s", flush=True)
+
+    # Name the outcome by eqcheck's exit code: 0 proved, 1 a difference found, 2 no answer
+    outcome = {0: "proved", 1: "refuted, the designs differ", 2: "undecided"}.get(code, "not run")
     if code == 0:
-        print("EQUIV PASS")
+        print(f"EQUIV PASS ({outcome})")
     else:
-        print("EQUIV FAIL")
+        print(f"EQUIV FAIL ({outcome})")
     return 0 if code == 0 else 1
 
 

@@ -4,6 +4,10 @@ BUILD ?= build/che
 SYNTH_DIR ?= $(BUILD)/synth
 PNR_DIR ?= $(BUILD)/pnr
 LOG_DIR ?= $(BUILD)/logs
+
+# Point the layout scripts at this build
+export CHE_NETLIST = $(SYNTH_DIR)/che.v
+export CHE_RESULTS = $(PNR_DIR)
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
 EQUIV_THREADS ?= 3
@@ -107,9 +111,19 @@ CHECK_STAGE ?= 8_final
 CLOCK_STAGE ?= $(CHECK_STAGE)
 
 layout-checks:
+	mkdir -p $(LOG_DIR)
 	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) -log $(LOG_DIR)/floorplan_check.log tests/flow/floorplan_check.tcl
 	CHECK_STAGE=$(CLOCK_STAGE) $(LAYOUT) -log $(LOG_DIR)/clock_check.log tests/flow/clock_check.tcl
 	CHECK_STAGE=4_1_global $(LAYOUT) -log $(LOG_DIR)/crossbar_check.log tests/flow/crossbar_check.tcl
+
+# Plant a fault of the layout checks in a copy of the build: FAULT_SCRIPT edits a saved stage in place
+.PHONY: fault-stage
+fault-stage:
+	mkdir -p $(LOG_DIR)
+	$(LAYOUT) -log $(LOG_DIR)/fault_stage.log $(FAULT_SCRIPT)
+
+# Top-level timing of the hand-off views, one session for each corner and mode
+VIEWS_TIMER = laypnr -threads 2 -exit -log {log} {script}
 
 # Write a placed or routed stage as DEF for other tools
 stage-def-%:
