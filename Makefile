@@ -6,6 +6,7 @@ include tools/tools.mk
 PYTHON_EXE ?= /opt/eda/bin/python
 SIGNOFF = signoff run signoff/che.toml
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 
 .PHONY: all test ci model-check bench-check early gds picture views signoff clean
 
@@ -44,9 +45,9 @@ views: gds
 # Every check the project relies on, from a clean build: the layout, sign-off and the project's own scripts
 signoff: clean
 	$(MAKE) gds views
-	$(MAKE) model-check xprop scan-flush layout-checks
+	$(MAKE) model-check xprop scan-flush layout-checks equiv
 	python3 tests/flow/slvt_share.py $(PNR_DIR)/8_final.def
-	$(SIGNOFF) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The continuous-integration run
 test ci:

@@ -78,6 +78,7 @@ if {$che_mode eq "shift"} {
     set ring_budget 2200
     set core_scan_budget [expr {$core_period / 2}]
 }
+set ring_scan_budget [expr {$che_mode eq "shift" ? 2200 : 340}]
 
 # core_clk: pilot stream, west edge
 set pilot_inputs [get_ports {pilot_tvalid pilot_tdata[*] pilot_tlast}]
@@ -123,9 +124,11 @@ set_output_delay {*}$ring_ref -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_ref -min 0 $ring_outputs
 
 # ring_clk: scan chain 15
-set_input_delay {*}$ring_ref -max $ring_budget [get_ports {scan_in[15]}]
+# Give chain 15 the scan ports' func budget, although its clock is the ring's, because the chip's test controller
+# drives every scan port from across the die.
+set_input_delay {*}$ring_ref -max $ring_scan_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_ref -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_ref -max $ring_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_ref -max $ring_scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_ref -min 0 [get_ports {scan_out[15]}]
 
 # Crossings between core_clk and ring_clk

@@ -384,10 +384,12 @@ core (608 rows by 4,561 sites)    246.29 x 164.16 um
 die, with row and site margins    252.77 x 168.48 um
 ================================  ==============
 
-After the freeze, an RTL change needs a reason from a report, a review
-finding or a failing test, and is recorded in ``runs/``. The floorplan script
-derives the outline from the netlist each time, so synthesis noise of a few
-percent moves it by less than a micron a side.
+The outline is fixed at these figures from the RTL freeze on, so a later
+synthesis does not move the die (252.77 x 168.48 um, 42,587 um2). The
+floorplan script prints the utilization that the netlist gives on it, and the
+floorplan check holds that figure between 55% and 66%. After the freeze, an
+RTL change needs a reason from a report, a review finding or a failing test,
+and is recorded in ``runs/``.
 
 Data flows from west to east. The two intake macros stand face to face at
 the west edge behind the pilot input registers, since two 84 um macros cannot
@@ -406,11 +408,33 @@ uncertainty and OCV. The layout check reports that distance for every
 crossbar path after global placement, and holds the lanes' local density at
 70% or below.
 
-Signals route on M2 to M7, and M1 serves the cell pins. The grid uses the
-M1 and M2 rails and straps on M8 and M9 only, joined by via stacks, and
-reaches each macro's M4 supply pins through stacks from M8 straps laid over
-the macros. The M9 straps (0.4 um on a 2.4 um pitch) are the block's supply
+Signals route on M2 to M7, and M1 serves the cell pins. The core grid uses
+the M1 and M2 rails and straps on M8 and M9 only, joined by via stacks two
+cuts wide. The M9 straps (0.4 um on a 2.4 um pitch) are the block's supply
 pins.
+
+Each SRAM has its supply pins on M4, as horizontal lines 0.768 um apart for
+each net. A macro grid over each macro reaches them in three steps:
+
+==================  ==========================================  ===========
+layer               shapes                                      extent
+==================  ==========================================  ===========
+M5                  0.12 um vertical straps, 2 um apart,        macro only
+                    crossing every M4 supply line
+M8                  0.2 um horizontal straps, one over each M4  macro only
+                    supply line, joined to the M5 straps
+M9                  the core's straps, crossing the M8 straps   whole block
+==================  ==========================================  ===========
+
+A stack straight from M8 to the M4 lines would land along the whole length
+of each parallel line, and drew 16 um long M7 shapes across that vertical
+layer, against the rule's 0.64 um. The M5 straps cross the M4 lines instead,
+so every stack lands on a small crossing. The M5 power shapes lie inside the
+macros' footprints, over area that the macros' obstructions already take
+from the signal layers, so M1 to M7 stay free for signals everywhere else.
+The floorplan check fails on any power shape on M3 to M7 outside a macro's
+footprint, other than the small landing pads (at most 0.5 um a side) of the
+rails' via stacks.
 
 The clock enters at the southwest corner and runs on a pre-placed trunk of
 three large buffers on M6 and M7, with double spacing, to the centre of the

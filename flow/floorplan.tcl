@@ -34,21 +34,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core as a 3:2 rectangle at the target utilization
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height_raw [expr {sqrt($core_area / $core_aspect)}]
-set row_count [expr {int(ceil($core_height_raw / $row_height))}]
-set core_height [expr {$row_count * $row_height}]
-set site_count [expr {int(ceil($core_height * $core_aspect / $site_width))}]
-set core_width [expr {$site_count * $site_width}]
-puts "floorplan derivation"
+# Report the netlist's utilization of the frozen core
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts "floorplan on the frozen outline"
 puts [format "  standard cells  %7d cells  %9.1f um2" $cell_count $cell_area]
 puts [format "  macros                        %9.1f um2" $macro_area]
-puts [format "  core area = (%.1f + %.1f) / %.2f = %.1f um2" $cell_area $macro_area $core_utilization $core_area]
-puts [format "  core height = sqrt(%.1f / %.2f) = %.2f um, rounded up to %d rows = %.2f um" \
-    $core_area $core_aspect $core_height_raw $row_count $core_height]
-puts [format "  core width = %.2f x %.2f = %d sites = %.3f um" $core_aspect $core_height $site_count $core_width]
-puts [format "  utilization = %.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "  core %d rows by %d sites = %.3f x %.3f um" $core_rows $core_sites $core_width $core_height]
+puts [format "  utilization = %.1f %% (planned %.0f %%)" [expr {100.0 * $utilization}] [expr {100.0 * $core_utilization}]]
 
 # Keep the die at 3:2 too, with margins of whole rows and sites
 set margin_y [expr {$core_margin_rows * $row_height}]

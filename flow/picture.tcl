@@ -25,6 +25,16 @@ foreach master $macro_masters {
 }
 read_def $def_file
 
+# Drop the supply pins' markers. Each M9 strap is a pin, and their markers drew a band across the picture at
+# mid-height that looked like a wide horizontal shape. The straps themselves stay drawn.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+    }
+}
+
 # Draw the layout. The display controls need the GUI, which failed to write images here, so the picture
 # shows every layer.
 if {[info exists ::env(PICTURE_AREA)]} {

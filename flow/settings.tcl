@@ -34,6 +34,10 @@ set slvt_guard_pct 22.0
 # Floorplan
 set core_utilization 0.56
 set core_aspect 1.5
+
+# Fix the outline at RTL freeze: 608 rows by 4,561 sites, a 246.29 x 164.16 um core at 56% of the frozen netlist
+set core_rows 608
+set core_sites 4561
 set row_height 0.27
 set site_width 0.054
 set core_margin_rows 8

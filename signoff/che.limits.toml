@@ -59,6 +59,14 @@ name = "ring_out_*"
 modes = ["func"]
 output_ns = [0.0, 2.2]
 
+# Scan ports in functional mode, where the chip's test controller holds them
+# and, like the equalizer, sits across the die
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
 # Scan shift mode port budgets, at the ring's 200 MHz figure
 [[timing.port]]
 name = "*"
@@ -79,7 +87,7 @@ load_ff = 4.0                  # adjacent receiver
 # Throughput, from the sustained workload run of the testbench
 [[goal]]
 figure = "bench_grid_cycles"           # FIGURE grid_cycles: longest 12-atom grid, first pass read to last record
-max = 32000
+max = 56000                            # four lanes, the count that trial synthesis set
 
 [[goal]]
 figure = "bench_pass_efficiency_pct"   # FIGURE pass_efficiency_pct: points per lane per read-issue cycle
@@ -88,3 +96,8 @@ min = 100.0
 [[goal]]
 figure = "bench_bank_conflicts"        # FIGURE bank_conflicts: access groups that put two words in one bank
 max = 0
+
+# Outline fixed at RTL freeze: a 3:2 die of 252.77 x 168.48 um at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 42600
