@@ -69,3 +69,58 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "scan_mode hands each reset pin straight to its domain's registers, so the tester controls reset directly"
+
+# Faults of the project's own checks
+[[fault]]
+name = "macro_clock_cut"
+build = "make -f tools/tools.mk fault-stage FAULT_SCRIPT=tests/faults/macro_clock_cut.tcl PNR_THREADS=3"
+command = "make layout-checks CHECK_STAGE=8_final CHECK_SPEF=build/che/pnr/8_final.spef PNR_THREADS=3"
+says = "no arrival, FAIL"
+needs = ["build/che/pnr/8_final.odb", "build/che/pnr/8_final.spef", "build/che/pnr/4_1_global.odb"]
+release = true
+
+[[fault]]
+name = "m5_strap_outside"
+build = "make -f tools/tools.mk fault-stage FAULT_SCRIPT=tests/faults/m5_strap_outside.tcl PNR_THREADS=3"
+command = "make layout-checks CHECK_STAGE=8_final CHECK_SPEF=build/che/pnr/8_final.spef PNR_THREADS=3"
+says = "FAIL power on M5"
+needs = ["build/che/pnr/8_final.odb", "build/che/pnr/8_final.spef", "build/che/pnr/4_1_global.odb"]
+release = true
+
+[[fault]]
+name = "xbar_register_far"
+build = "make -f tools/tools.mk fault-stage FAULT_SCRIPT=tests/faults/xbar_register_far.tcl PNR_THREADS=3"
+command = "make layout-checks CHECK_STAGE=8_final CHECK_SPEF=build/che/pnr/8_final.spef PNR_THREADS=3"
+says = "CROSSBAR CHECK FAIL"
+needs = ["build/che/pnr/8_final.odb", "build/che/pnr/8_final.spef", "build/che/pnr/4_1_global.odb"]
+release = true
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/slvt_swap.py build/che/pnr/8_final.def"
+command = "python3 tests/flow/slvt_share.py build/che/pnr/8_final.def"
+says = "SLVT CHECK FAIL"
+needs = ["build/che/pnr/8_final.def"]
+release = true
+
+[[fault]]
+name = "scan_input_tied"
+build = "python3 tests/faults/scan_input_tied.py build/che/pnr/che.v"
+command = "make scan-flush SIM_THREADS=3"
+says = "scan_flush: FAIL"
+needs = ["build/che/pnr/che.v", "build/che/pnr/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "atom_select_no_reset"
+patch = "tests/faults/atom_select_no_reset.patch"
+command = "make xprop"
+says = "XPROP FAIL"
+
+[[fault]]
+name = "output_buffer_inverted"
+build = "python3 tests/faults/output_buffer_inverted.py build/che/pnr/che.v"
+command = "make equiv EQUIV_THREADS=3"
+says = "EQUIV FAIL (refuted"
+needs = ["build/che/pnr/che.v", "build/che/synth/stages/*"]
+release = true

@@ -267,6 +267,80 @@ foreach net [$block getNets] {
 }
 check "wires above M7" [expr {$high == 0}] "$high signal nets"
 
+# Power on the signal layers
+# M3 to M7 may carry power only inside a macro's footprint, where the M5 straps reach the macros' M4 supply
+# pins, and as the landing patches of the via stacks from the rails to M8. No margin is allowed around the
+# footprint, because the straps end at the macro edge and metal beyond it takes tracks from the pin channel.
+set patch_size [expr {round(0.5 * $dbu)}]
+set bucket [expr {2 * $dbu}]
+set power_layers {M3 M4 M5 M6 M7}
+set macro_boxes [lmap inst $macros { $inst getBBox }]
+set shapes [dict create]
+set outside {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+
+    # Index the net's vias by position
+    set vias [dict create]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
+                    for {set y [expr {[$box yMin] / $bucket}]} {$y <= [$box yMax] / $bucket} {incr y} {
+                        dict lappend vias "$x $y" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+            }
+        }
+    }
+
+    # Sort every wire shape on M3 to M7 into strap over a macro, stack patch or stray
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [set layer [[$box getTechLayer] getName]] ni $power_layers} {
+                continue
+            }
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            set kind stray
+            foreach macro_box $macro_boxes {
+                if {$x0 >= [$macro_box xMin] && $x1 <= [$macro_box xMax] && $y0 >= [$macro_box yMin] && $y1 <= [$macro_box yMax]} {
+                    set kind macro
+                    break
+                }
+            }
+            if {$kind eq "stray" && $x1 - $x0 <= $patch_size && $y1 - $y0 <= $patch_size} {
+                foreach key [list "[expr {$x0 / $bucket}] [expr {$y0 / $bucket}]" "[expr {$x1 / $bucket}] [expr {$y0 / $bucket}]" \
+                    "[expr {$x0 / $bucket}] [expr {$y1 / $bucket}]" "[expr {$x1 / $bucket}] [expr {$y1 / $bucket}]"] {
+                    foreach via [expr {[dict exists $vias $key] ? [dict get $vias $key] : {}}] {
+                        lassign $via vx0 vy0 vx1 vy1
+                        if {$vx0 < $x1 && $vx1 > $x0 && $vy0 < $y1 && $vy1 > $y0} {
+                            set kind patch
+                        }
+                    }
+                }
+            }
+            dict incr shapes "$layer $kind"
+            dict incr shapes "$layer all"
+            if {$kind eq "stray"} {
+                lappend outside [format "%s %s (%.3f %.3f) (%.3f %.3f)" [$net getName] $layer [um $x0] [um $y0] [um $x1] [um $y1]]
+            }
+        }
+    }
+}
+proc shape_count {layer kind} {
+    expr {[dict exists $::shapes "$layer $kind"] ? [dict get $::shapes "$layer $kind"] : 0}
+}
+foreach layer $power_layers {
+    check "power on $layer" [expr {[shape_count $layer stray] == 0}] \
+        [format "%d shapes checked: %d over macros, %d via-stack patches, %d outside the macros" \
+        [shape_count $layer all] [shape_count $layer macro] [shape_count $layer patch] [shape_count $layer stray]]
+}
+foreach shape [lrange $outside 0 9] {
+    puts "       outside the macros: $shape"
+}
+
 if {$failed} {
     puts "FLOORPLAN CHECK FAIL"
     exit 1
