@@ -4,8 +4,9 @@ Design review
 The plan was read against the statement of work before the RTL was written.
 Each row is a fault shown with a concrete case, and every fix is folded into
 the Binnacle-CHE specification. The last column
-names the test or run that covers the row. Where that test has not passed yet,
-the README and ``signoff/pending`` say so.
+names the test or run that covers the row. Each named test is part of the
+repository, and each named run is listed in ``runs/``. Where a test has not
+passed yet, the README and ``signoff/pending`` say so.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +105,8 @@ the README and ``signoff/pending`` say so.
      - The goal holds for eight lanes. A move to four lanes needs the goal set
        again at 56,000 cycles first.
      - The first synthesis's cell count and the lane decision in ``runs/``.
+       The goal is now 56,000 cycles for four lanes, and sign-off's goals
+       check compares the bench's ``grid_cycles`` (50,980) with it.
    * - DR10
      - No lane can be within 60 um of every bank pin, so the end lanes sit
        about 180 um from the far banks.
@@ -112,8 +115,9 @@ the README and ``signoff/pending`` say so.
        register, macro pin edges face channels of at least 14 um that hold
        their own registers, and the block is four face-to-face pairs in a 2
        by 2 block with the lanes around it.
-     - ``tests/flow/xbar_distance.tcl`` after global placement reports every
-       crossbar path's distance and the lanes' density.
+     - ``tests/flow/crossbar_check.tcl`` after global placement reports every
+       crossbar path's distance and the lanes' density, on every layout run
+       and in ``make signoff``.
    * - DR11
      - With five-stage FMA pipelines, sums that wait on their own results make
        the refits about 8,200 cycles, and a grid about 32,300.
@@ -141,7 +145,8 @@ the README and ``signoff/pending`` say so.
      - moderate
      - No change. The project's own clock script measures both at every
        corner, counting the macros' clock pins.
-     - ``tests/flow/clock_check.tcl`` on every routed layout.
+     - ``tests/flow/clock_check.tcl`` on every routed layout, at both
+       corners in the func and shift modes.
 
 Second review
 -------------
