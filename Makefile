@@ -8,7 +8,7 @@ SIGNOFF = signoff run signoff/che.toml
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: all test ci model-check bench-check early gds picture views signoff clean
+.PHONY: all test ci model-check bench-check early gds picture views views-check signoff clean
 
 all: gds
 
@@ -35,17 +35,30 @@ $(PNR_DIR)/che.gds: $(PNR_DIR)/8_final.odb flow/gds.py
 picture: $(PNR_DIR)/8_final.odb
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
-# Hand-off views: GDS, abstract, Liberty at SS and FF, netlist, parasitics and constraints
+# Hand-off views: routed database and DEF, GDS, abstract, Liberty at SS and FF, netlist, parasitics and the
+# constraints of each mode
+VIEWS_DIR = $(BUILD)/views
+
 views: gds
-	mkdir -p $(BUILD)/views
+	mkdir -p $(VIEWS_DIR)
+	cp $(PNR_DIR)/8_final.odb $(VIEWS_DIR)/che.odb
+	cp $(PNR_DIR)/8_final.def $(VIEWS_DIR)/che.def
 	cp $(PNR_DIR)/che.gds $(PNR_DIR)/che.lef $(PNR_DIR)/che_ss.lib $(PNR_DIR)/che_ff.lib \
-	    $(PNR_DIR)/che.v $(PNR_DIR)/che.spef $(BUILD)/views/
-	cp constraints/che_func.sdc constraints/che_shift.sdc $(BUILD)/views/
+	    $(PNR_DIR)/che.v $(PNR_DIR)/che.spef $(VIEWS_DIR)/
+	cp constraints/che_func.sdc constraints/che_shift.sdc $(VIEWS_DIR)/
+
+# The views as the chip integration uses them, against a sign-off timing run of the same layout
+VIEWS_CHECK_DIR = $(BUILD)/views_check
+
+views-check: views
+	$(SIGNOFF) -D layout=$(PNR_DIR) --only slack -j 2 --out $(VIEWS_CHECK_DIR)/signoff
+	VIEWS_TIMER='$(VIEWS_TIMER)' $(PYTHON_EXE) tests/views/check_views.py $(VIEWS_DIR) \
+	    --signoff $(VIEWS_CHECK_DIR)/signoff --work $(VIEWS_CHECK_DIR)
 
 # Every check the project relies on, from a clean build: the layout, sign-off and the project's own scripts
 signoff: clean
 	$(MAKE) gds views
-	$(MAKE) model-check xprop scan-flush layout-checks equiv
+	$(MAKE) model-check xprop scan-flush layout-checks equiv views-check
 	python3 tests/flow/slvt_share.py $(PNR_DIR)/8_final.def
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
