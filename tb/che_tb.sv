@@ -1799,7 +1799,7 @@ module che_tb;
       old_is_a = !old_is_a;
     end
     note({"offset and set taken:", line});
-    if (!saw_old || !saw_new) note("the window did not straddle the commit; move it with +config_first and +config_last");
+    if (!saw_old || !saw_new) fail("the sweep did not straddle the commit; move it with +config_first and +config_last");
 
     // Ring reset a few cycles after a COMMIT that lands as an all_zero grid ends and a buffered
     // workload grid starts. The old set (12, 2,000) and the reset values (12, 0) both give the
