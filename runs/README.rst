@@ -99,3 +99,13 @@ otherwise. A dash marks a figure that the run did not produce.
      - 82,027 (synthesis)
      - 14,703 (sign-off)
      - ``l3_synchronous_reset.rst``, ``signoff_l6.txt``
+   * - l7, frozen outline
+     - routed, ECO, finish, GDS, views, sign-off from a clean clone
+     - +25.5 (sign-off)
+     - 0
+     - +7.6 (sign-off, shift FF)
+     - 1,659 edges over adjusted capacity, all with free tracks
+     - 0 (router and sign-off DRC)
+     - 82,027 (synthesis)
+     - 14,644 (sign-off)
+     - ``l7_frozen_outline.rst``, ``signoff_l7.txt``

@@ -2,16 +2,16 @@ name,figure,value
 che,bench_bank_conflicts,0
 che,bench_grid_cycles,50980
 che,bench_pass_efficiency_pct,100
-che,cell_area_um2,14703.4
+che,cell_area_um2,14643.8
 che,core_area_um2,40431.6
 che,die_area_um2,42587.4
 che,excepted_endpoints,5586
 che,exceptions,10
-che,hold_slack_ns,0.00981
+che,hold_slack_ns,0.007629
 che,max_delays_ns,5.68
 che,period_ns,0.68
-che,power_mw,137.719
-che,setup_slack_ns,0.023524
+che,power_mw,137.484
+che,setup_slack_ns,0.025508
 che,synth_cells,82027
 che,timed_endpoints,74566
-che,wire_length_um,717997
+che,wire_length_um,716058
