@@ -87,6 +87,11 @@ def check(entry, args, rtl, libs):
         copy.write_text(text)
         mutated.append(str(copy))
 
+    # A wrapper around the unit goes into both designs unchanged
+    wrapper = [entry["wrapper"]] if "wrapper" in entry else []
+    frozen = list(rtl) + wrapper
+    mutated += wrapper
+
     # Synthesize the mutated unit
     parameters = entry.get("parameters", {})
     read_options = " ".join(f"-parameter {key}={value}" for key, value in parameters.items())
@@ -98,7 +103,7 @@ def check(entry, args, rtl, libs):
     # Write the references of the frozen and the mutated unit
     lib_flags = [flag for lib in libs for flag in ("--lib", lib)]
     ref_options = [option for key, value in parameters.items() for option in ("-G", f"{key}={value}")]
-    for label, files in (("frozen", rtl), ("mutant", mutated)):
+    for label, files in (("frozen", frozen), ("mutant", mutated)):
         code = run(["gatesyn", "ref", "--top", top] + ref_options + lib_flags +
                    ["-o", str(folder / f"{label}.v"), "--findings", str(folder / f"{label}_findings.txt")] + files,
                    folder / f"ref_{label}.log")
