@@ -109,3 +109,13 @@ otherwise. A dash marks a figure that the run did not produce.
      - 82,027 (synthesis)
      - 14,644 (sign-off)
      - ``l7_frozen_outline.rst``, ``signoff_l7.txt``
+   * - l7, release 1.0
+     - the same layout rebuilt from a clean clone, views, sign-off with the release bars
+     - +25.5 (sign-off)
+     - 0
+     - +7.6 (sign-off, shift FF)
+     - as l7
+     - 0 (router and sign-off DRC)
+     - 82,027 (synthesis)
+     - 14,644 (sign-off)
+     - ``signoff_release.txt``
