@@ -75,6 +75,9 @@ def check(entry, args, rtl, libs):
     (folder / "src").mkdir(parents=True)
     started = time.time()
 
+    # Leave out the files whose modules the wrapper models
+    rtl = [path for path in rtl if path not in entry.get("replaces", [])]
+
     # Copy the RTL and mutate one file
     mutated = []
     for path in rtl:
