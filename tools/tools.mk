@@ -28,7 +28,7 @@ SS_LIBS = $(foreach vt,LVT RVT SLVT,\
 MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeram_32x46,$(LIB_DIR)/$(macro).lib)
 LIBS = $(SS_LIBS) $(MACRO_LIBS)
 
-.PHONY: synth unit-% equiv equiv-units pnr $(addprefix pnr-,floorplan pdn place cts route eco finish) sim scan-flush layout-checks xprop FORCE
+.PHONY: synth unit-% equiv equiv-units pnr $(addprefix pnr-,floorplan pdn place cts route eco finish) sim scan-flush layout-checks xprop request-monitor FORCE
 
 # Synthesis, redone when the content of its inputs changes
 STAMP = scripts/stamp
@@ -148,6 +148,11 @@ sim:
 	    poppy sim -f tb/che_tb.f --top $$($(BENCH_FIELD) top ' ') \
 	        --seed $(SIM_SEED) --threads $(SIM_THREADS) $$args +period_ns=0.68 || exit 1; \
 	done
+
+# Row factor request spacing in every bench run, with the monitor bound into the sequencer
+request-monitor:
+	REQUEST_SIM='poppy sim -f {files} --top {top} --seed $(SIM_SEED) --threads $(SIM_THREADS) {args}' \
+	    python3 tests/mutants/request_monitor.py --out $(BUILD)/request_monitor
 
 # Scan flush of a stitched netlist
 SCAN_NETLIST ?= $(PNR_DIR)/che.v
