@@ -8,7 +8,7 @@ SIGNOFF = signoff run signoff/che.toml
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: all test ci model-check bench-check early gds picture views views-check signoff clean
+.PHONY: all test ci model-check bench-check mutant-proof early gds picture views views-check signoff clean
 
 all: gds
 
@@ -19,6 +19,11 @@ model-check:
 # Bench, coverage and mutants through sign-off, in a folder of their own
 bench-check:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# Proofs of the row factor hold mutant by open model checkers, and the request spacing in the bench runs
+mutant-proof:
+	python3 tests/mutants/prove_rowfactor_hold.py --out $(BUILD)/mutant_proof
+	$(MAKE) request-monitor
 
 # Constraints and taps on the placed design
 early: $(PNR_DIR)/4_place.odb
@@ -58,7 +63,7 @@ views-check: views
 # Every check the project relies on, from a clean build: the layout, sign-off and the project's own scripts
 signoff: clean
 	$(MAKE) gds views
-	$(MAKE) model-check xprop scan-flush layout-checks equiv views-check
+	$(MAKE) model-check xprop mutant-proof scan-flush layout-checks equiv views-check
 	python3 tests/flow/slvt_share.py $(PNR_DIR)/8_final.def
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 

@@ -24,6 +24,11 @@ echo "ci: four-state reset check"
 make xprop > build/ci/xprop.log 2>&1
 gate xprop $? "$(tail -1 build/ci/xprop.log)"
 
+# Prove the row factor hold mutant equivalent, and watch the request spacing in the bench runs
+echo "ci: mutant proofs"
+make mutant-proof > build/ci/mutant_proof.log 2>&1
+gate mutant_proof $? "$(grep -E 'MUTANT PROOF|REQUEST MONITOR CHECK' build/ci/mutant_proof.log | tr '\n' ' ')"
+
 # Synthesize and lay out at full size through detailed routing
 echo "ci: synthesis"
 make synth SYNTH_THREADS=8 > build/ci/synth.log 2>&1
