@@ -119,3 +119,13 @@ otherwise. A dash marks a figure that the run did not produce.
      - 82,027 (synthesis)
      - 14,644 (sign-off)
      - ``signoff_release.txt``
+   * - l7, release 1.1
+     - the same layout rebuilt from a clean clone (DEF byte for byte as release 1.0), views, mutant proofs, sign-off with the release bars
+     - +25.5 (sign-off)
+     - 0
+     - +7.6 (sign-off, shift FF)
+     - as l7
+     - 0 (router and sign-off DRC)
+     - 82,027 (synthesis)
+     - 14,644 (sign-off)
+     - ``signoff_release_1_1.txt``
