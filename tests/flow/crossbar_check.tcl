@@ -112,7 +112,12 @@ if {!$crossbar} {
     }
 }
 
-# Measure the cell density in bins that hold lane cells, over the free area of each bin
+# Measure the cell density in bins that hold lane cells, over the free area of each bin. The measure is one of
+# global placement: a database behind the tree and fill has CHECK_DENSITY=0, and the density goes unjudged.
+set check_density [expr {![info exists ::env(CHECK_DENSITY)] || $::env(CHECK_DENSITY)}]
+if {!$check_density} {
+    puts "  lane density not judged on $stage (CHECK_DENSITY=0)"
+}
 set core [$block getCoreArea]
 set bin [expr {round($density_bin * $dbu)}]
 set columns [expr {int(ceil(double([$core dx]) / $bin))}]
@@ -164,7 +169,8 @@ dict for {key count} $lanes {
         set worst_bin $key
     }
 }
-if {![dict size $lanes]} {
+if {!$check_density} {
+} elseif {![dict size $lanes]} {
     puts "  no cell matches $lane_pattern"
     set failed 1
 } else {

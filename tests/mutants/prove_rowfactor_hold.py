@@ -177,7 +177,7 @@ def job_hold(name, params, folder, args):
         return "error", f"{count} multipliers abstracted, 16 expected (8 in each copy)"
 
     depth = str(params.get("depth", args.depth))
-    base = [args.smtbmc, "-s", "yices", "--presat", "--noprogress", "-t", depth, "model_uf.smt2"]
+    base = [args.smtbmc, "-s", args.solver, "--presat", "--noprogress", "-t", depth, "model_uf.smt2"]
     code = run(base, folder / "base.log", folder, args.timeout)
     if code is None:
         return "undecided", f"base case timed out after {args.timeout} s"
@@ -238,12 +238,16 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each solver call")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--smtbmc", default="yosys-smtbmc")
+    parser.add_argument("--solver", default="yices", choices=["yices", "z3"],
+                        help="solver for the miter's base case and induction step")
     args = parser.parse_args()
 
-    for tool in ["yosys", "sby", args.smtbmc, "yices-smt2", "yosys-abc"]:
+    solver_tool = {"yices": "yices-smt2", "z3": "z3"}[args.solver]
+    for tool in ["yosys", "sby", args.smtbmc, "yices-smt2", solver_tool, "yosys-abc"]:
         if shutil.which(tool) is None:
             print(f"prove: {tool} is not installed")
             return 1
+    print(f"prove: miter solver {args.solver}")
     jobs = [job for job in JOBS if not args.only or job[0] in args.only.split(",")]
     if not jobs:
         print("prove: no job selected")
