@@ -229,6 +229,32 @@ rne(f kd, 15)) per component, with ka and kd as in the correlation sweep for
 atom j's position. The peak search runs on the last update sweep of the
 iteration.
 
+Indexes outside a table
+-----------------------
+
+Changed in ECO 1. Some small tables are read in every cycle at an index that
+the control computes whether or not the value is then used. An index outside
+a table's range reads zero. Release 1.1 left that value undefined.
+
+=============  =========================  ======================  ==============================
+unit           table (entries)            index                   past the end in operation
+=============  =========================  ======================  ==============================
+che_refit      atom angle and delay       Gram entry number,      entry 12, after the Gram reads
+               positions (12)             4 bits                  of a twelfth atom until the
+                                                                  next refit; the value is unused
+che_refit      thread states (6)          next planning and       never
+                                          deciding slot, 3 bits
+che_refit      kept store operands (6)    issue slot, 3 bits      never
+che_refit      row-ready flags (11)       planned row, 4 bits     never
+che_refit      load-ready flags (11)      least-slack row,        never
+                                          4 bits
+che_rowfactor  rounded row sums and       step row, 2 bits        row 2, while idle after each
+               kernel values (2)                                  factor pass; the multiplier's
+                                                                  valid bit is clear then
+=============  =========================  ======================  ==============================
+
+No port of ``che`` shows a value read past the end, before or after ECO 1.
+
 Iteration and stopping
 ----------------------
 
