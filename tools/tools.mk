@@ -126,7 +126,10 @@ $(ECO1_SYNTH_DIR)/che.v: $(STAMP_DIR)/eco1_synth
 	SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl che $(ECO1_SYNTH_DIR) constraints/che_func.sdc \
 	    $(ECO1_RTL) 2>&1 | tee $(ECO1_SYNTH_DIR)/synth.log
 	test -s $@
-	! grep 'SV-276' $(ECO1_SYNTH_DIR)/synth.log
+	@if grep -q 'SV-276' $(ECO1_SYNTH_DIR)/synth.log; then \
+	    rm -f $@; echo "ECO 1 SYNTHESIS FAIL: $$(grep -c 'SV-276' $(ECO1_SYNTH_DIR)/synth.log) reads can pass an array's end"; \
+	    exit 1; fi
+	@echo "ECO 1 SYNTHESIS PASS: no read can pass an array's end"
 
 # The patched netlist with the routed layout's scan flops and chains, then the ECO and the finish on it
 $(STAMP_DIR)/eco1_target: FORCE $(ECO1_SYNTH_DIR)/che.v $(PNR_DIR)/8_final.odb
