@@ -105,3 +105,10 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "scan_mode hands each reset pin straight to its domain's registers, so the tester controls reset directly"
+
+# Faults of the project's own checks on ECO 1
+[[fault]]
+name = "eco1_rowfactor_unpatched"
+build = "python3 tests/faults/eco1_rowfactor_unpatched.py eco/eco1.patch"
+command = "make eco1-synth SYNTH_THREADS=3"
+says = "ECO 1 SYNTHESIS FAIL"
