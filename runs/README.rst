@@ -129,3 +129,13 @@ otherwise. A dash marks a figure that the run did not produce.
      - 82,027 (synthesis)
      - 14,644 (sign-off)
      - ``signoff_release_1_1.txt``
+   * - l7 + ECO 1, reads past an array's end
+     - ECO on l7's routed database, finish, GDS, views, sign-off of ``che_eco1`` with the record written
+     - +25.5 (sign-off)
+     - 0
+     - +8.1 (sign-off, shift FF)
+     - none taken: the router had only the touched nets
+     - 0 (router and sign-off DRC)
+     - 80,054 (synthesis of the patched copy), 211 added and 56 removed in layout
+     - 14,654 (sign-off)
+     - ``eco1_array_reads.rst``, ``signoff_eco1.txt``
