@@ -134,7 +134,7 @@ otherwise. A dash marks a figure that the run did not produce.
      - +25.5 (sign-off)
      - 0
      - +8.1 (sign-off, shift FF)
-     - none taken: the router had only the touched nets
+     - 14 edges over adjusted capacity after the incremental global route, all with free tracks
      - 0 (router and sign-off DRC)
      - 80,054 (synthesis of the patched copy), 211 added and 56 removed in layout
      - 14,654 (sign-off)

@@ -110,8 +110,9 @@ the supplies. The finish stage then writes the views as for l7. The update
 found 56 register inputs with another function, and the solver proved 14,976
 nets equal. The new position reads started at -131.6 ps on
 ``u_refit.delta_d[8]``, and repair closed them by 119 resizes (84 of them a
-faster Vt) and 37 buffers. Detailed routing of the touched nets ended with
-0 violations. The stage takes about a minute.
+faster Vt) and 37 buffers. The incremental global route of the 248 touched
+nets left 14 gcell edges over their adjusted capacity, all with free tracks,
+and detailed routing ended with 0 violations. The stage takes about a minute.
 
 ==================  ==================================  ======  =====
 figure              what                                ECO 1   goal
