@@ -139,3 +139,13 @@ otherwise. A dash marks a figure that the run did not produce.
      - 80,054 (synthesis of the patched copy), 211 added and 56 removed in layout
      - 14,654 (sign-off)
      - ``eco1_array_reads.rst``, ``signoff_eco1.txt``
+   * - l7 and l7 + ECO 1, release 1.2
+     - both rebuilt from a clean clone (DEFs byte for byte as before), views, own checks, sign-off of ``che`` and ``che_eco1`` with the release bars
+     - +25.5 (sign-off, both)
+     - 0
+     - +7.6 and +8.1 (sign-off, shift FF)
+     - as before
+     - 0 (router and sign-off DRC)
+     - 82,027 and 80,054 (synthesis)
+     - 14,644 and 14,654 (sign-off)
+     - ``signoff_release_1_2.txt``

@@ -44,10 +44,10 @@ read  array, index                    verdict              proof (job, engine, t
                                                            k of 11 or less (PDR on ``che_seq``, 204 s)
 6     ``ready_move_e`` (11),          not reached          ``slack``: one row wins, so the index is at
       ``slack_index``                                      most 10 (PDR, 9 s)
-7-9   ``rounded_re``, ``rounded_im``, reached, not         ``step_row_reached``: the step rests at 2 after
-      ``ka_row_value`` (2),           visible              every factor pass (cover, step 7, 1 s).
-      ``step_row``                                         ``rowfactor_miter``: the frozen unit with a
-                                                           free value at each read past the end equals the
+7-9   ``rounded_re``,                 reached, not         ``step_row_reached``: the step rests at 2 after
+      ``rounded_im``,                 visible              every factor pass (cover, step 7, 1 s).
+      ``ka_row_value`` (2),                                ``rowfactor_miter``: the frozen unit with a
+      ``step_row``                                         free value at each read past the end equals the
                                                            patched unit at every port (k-induction with
                                                            shared multiplier functions, 22 s)
 ====  ==============================  ===================  ===============================================
