@@ -233,6 +233,12 @@ request-monitor:
 	REQUEST_SIM='poppy sim -f {files} --top {top} --seed $(SIM_SEED) --threads $(SIM_THREADS) {args}' \
 	    python3 tests/mutants/request_monitor.py --out $(BUILD)/request_monitor
 
+# Array reads past an end in every bench run, with the monitor bound into the refit and row factor units
+.PHONY: read-monitor
+read-monitor:
+	READ_SIM='poppy sim -f {files} --top {top} --seed $(SIM_SEED) --threads $(SIM_THREADS) {args}' \
+	    python3 eco/reach/read_monitor.py --out $(BUILD)/read_monitor
+
 # Scan flush of a stitched netlist
 SCAN_NETLIST ?= $(PNR_DIR)/che.v
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
