@@ -95,9 +95,10 @@ $(ECO1_SRC)/patched: $(STAMP_DIR)/eco1_src
 
 eco1-src: $(ECO1_SRC)/patched
 
-# Reachability of the reads that ECO 1 defines
+# Reachability of the reads that ECO 1 defines, by proof and in every bench run
 eco1-reach:
 	python3 eco/reach/prove_reads.py --out $(ECO1_DIR)/reach -j 4
+	$(MAKE) read-monitor
 
 # ECO 1 layout stream
 eco1-gds: $(ECO1_PNR_DIR)/che.gds

@@ -18,7 +18,8 @@ file                   content
 ``design_eco1.json``   the design file of ``signoff/che_eco1.toml``, which
                        lists the patched copy
 ``reach/``             model-checker proofs of where each read is reached and
-                       whether a port can see it
+                       whether a port can see it, and the bench monitor that
+                       counts each read past an end (``che_read_monitor.sv``)
 =====================  =========================================================
 
 Targets
@@ -32,7 +33,9 @@ target              result
 ``eco1-pnr``        ``build/che/eco1/pnr``: target netlist with l7's scan, the ECO
                     stage (``flow/eco1.tcl``) and the finish stage
 ``eco1-gds``        the ECO's GDS
-``eco1-reach``      the read proofs, 24 jobs, about 4 minutes at four jobs at once
+``eco1-reach``      the read proofs, 24 jobs, about 4 minutes at four jobs at once,
+                    then ``read-monitor``: every bench run with the read monitor
+                    bound in
 ``eco1-xprop``      four-state reset check on the patched copy
 ``eco1-checks``     scan flush, floorplan, clock and crossbar checks on the ECO
 ``eco1-equiv``      flat proof of the ECO's routed netlist against the patched copy

@@ -53,7 +53,27 @@ read  array, index                    verdict              proof (job, engine, t
 ====  ==============================  ===================  ===============================================
 
 No read is visible at a port, so no bench test was written, and the
-interface description does not change. Weak points of these verdicts:
+interface description does not change.
+
+A monitor bound into ``che_refit`` and ``che_rowfactor`` in all 12 bench runs
+of the frozen RTL (``make read-monitor``, part of ``make eco1-reach``, 11 s)
+counts the cycles in which each index is out of range. It agrees with every
+verdict, and its control, which claims read 7 as never reached, fails:
+
+====  ===============================  ====================  =====================
+read  array, index                     cycles out of range   runs with any
+====  ===============================  ====================  =====================
+1, 2  ``position_a``, ``position_d``   20,180                8 of 12 (not stops,
+                                                             framing, backpressure)
+3     ``threads``, both indexes        0                     none
+4     ``operand_keep``                 0                     none
+5     ``lrow_ready`` in step 5         0                     none
+6     ``ready_move_e``                 0                     none
+7-9   ``rounded_re``, ``rounded_im``,  923,166               12 of 12
+      ``ka_row_value``
+====  ===============================  ====================  =====================
+
+Weak points of these verdicts:
 
 * Reads 1 and 2 have no two-copy miter of ``che_refit``. The taint marks in
   ``che_refit_read_index.sv`` follow the Gram pipeline's stage registers as
@@ -65,8 +85,20 @@ interface description does not change. Weak points of these verdicts:
   sequencer's atom count rests on reading ``che.sv``.
 * The jobs on ``che_refit`` take the FMA results and the store's read data
   as free values and load each clock-gated bank under its gate's enable.
-* That a grid with 12 atoms reaches entry 12 comes from the unit's trace and
-  from reading ``che_seq``, not from a bench run.
+* A two-copy miter of ``che_refit`` for reads 1 and 2 was tried after the
+  release run, with the FMAs and the store as boxes whose inputs are proved
+  equal and whose outputs are shared. Its base case held for 4 cycles and
+  its control failed, but the induction step stayed undecided at depth 4
+  (900 s) and at depth 2 with the Gram multipliers abstracted (420 s), so
+  nothing of it was kept.
+* That miter showed that from a power-up state with ``slot`` at 6 or 7 the
+  frozen RTL reads ``operand_keep`` past its end during the reset cycle, and
+  the FMA operand registers, which have no reset, then hold a different
+  leftover value than the patched RTL's. The four-state reset check shows
+  that no control output is unknown after the reset. That the leftover
+  never reaches a port is not proved.
+* A count of 0 for reads 3 to 6 covers only the 12 bench runs. The proofs
+  cover every input.
 
 The patch
 ---------

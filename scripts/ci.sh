@@ -76,10 +76,10 @@ if [ $code -eq 0 ]; then
     fi
 fi
 
-# Decide the nine reads that ECO 1 defines
+# Decide the nine reads that ECO 1 defines, and count them in the bench runs
 echo "ci: ECO 1 read proofs"
 make eco1-reach > build/ci/eco1_reach.log 2>&1
-gate eco1_reach $? "$(tail -1 build/ci/eco1_reach.log)"
+gate eco1_reach $? "$(grep -E 'READ PROOF|READ MONITOR CHECK' build/ci/eco1_reach.log | tr '\n' ' ')"
 
 wait $bench_pid
 gate bench_check $? "$(tail -1 build/ci/bench.log)"

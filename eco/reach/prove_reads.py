@@ -3,9 +3,11 @@
 
 import argparse
 import concurrent.futures
+import os
 import pathlib
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -153,10 +155,14 @@ BROKEN_READ = "(step_row < STEP_BITS'(1)) ? ka_row_value"
 def run(command, log, cwd, timeout):
     """Run a command into a log; return its exit code, or None on a time-out."""
     with open(log, "w") as handle:
+        process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd,
+                                   start_new_session=True)
         try:
-            return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd,
-                                  timeout=timeout).returncode
+            return process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
+            # End the solver that the command started as well, which would otherwise run on
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             return None
 
 
