@@ -202,8 +202,8 @@ module che_rowfactor #(
 
   assign step_row = step_correlate ? step >> 1 : step;
   assign step_high = step_correlate && step[0];
-  assign part_re = rounded_re[step_row];
-  assign part_im = rounded_im[step_row];
+  assign part_re = (step_row < STEP_BITS'(SLOTS)) ? rounded_re[step_row] : 25'sd0;
+  assign part_im = (step_row < STEP_BITS'(SLOTS)) ? rounded_im[step_row] : 25'sd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -217,8 +217,8 @@ module che_rowfactor #(
     m1_correlate <= step_correlate;
     m1_high <= step_high;
     m1_row <= step_row;
-    m1_y_re <= ka_row_value[step_row][31:16];
-    m1_y_im <= ka_row_value[step_row][15:0];
+    m1_y_re <= (step_row < STEP_BITS'(SLOTS)) ? ka_row_value[step_row][31:16] : 16'd0;
+    m1_y_im <= (step_row < STEP_BITS'(SLOTS)) ? ka_row_value[step_row][15:0] : 16'd0;
     if (!step_correlate) begin
       m1_x_re <= dq_hold[35:18];
       m1_x_im <= dq_hold[17:0];
