@@ -28,7 +28,7 @@ SS_LIBS = $(foreach vt,LVT RVT SLVT,\
 MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeram_32x46,$(LIB_DIR)/$(macro).lib)
 LIBS = $(SS_LIBS) $(MACRO_LIBS)
 
-.PHONY: synth unit-% equiv equiv-units pnr eco1-synth eco1-pnr $(addprefix pnr-,floorplan pdn place cts route eco finish) sim scan-flush layout-checks xprop request-monitor FORCE
+.PHONY: synth unit-% equiv equiv-units pnr $(addprefix pnr-,floorplan pdn place cts route eco finish) sim scan-flush layout-checks xprop request-monitor FORCE
 
 # Synthesis, redone when the content of its inputs changes
 STAMP = scripts/stamp
@@ -106,59 +106,6 @@ $(eval $(call layout_stage,finish,$(PNR_DIR)/7_eco.odb,8_final,flow/ir_drop.tcl)
 
 pnr: pnr-finish
 
-# ECO 1: the patched copy of the RTL, synthesized with the frozen script and carried into the routed layout
-ECO1_DIR ?= $(BUILD)/eco1
-ECO1_SRC = $(ECO1_DIR)/src
-ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
-ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
-ECO1_PNR_DIR = $(ECO1_DIR)/pnr
-ECO1_LOG_DIR = $(ECO1_DIR)/logs
-ECO1_LAYOUT = CHE_NETLIST=$(ECO1_SYNTH_DIR)/che.v CHE_RESULTS=$(ECO1_PNR_DIR) CHE_ECO_START=$(PNR_DIR) $(LAYOUT)
-
-eco1-synth: $(ECO1_SYNTH_DIR)/che.v
-
-$(STAMP_DIR)/eco1_synth: FORCE $(ECO1_SRC)/patched
-	@$(STAMP) $@ $(ECO1_RTL) constraints/che_func.sdc tools/synth.tcl
-
-# Fail on any read that can still pass an array's end
-$(ECO1_SYNTH_DIR)/che.v: $(STAMP_DIR)/eco1_synth
-	mkdir -p $(ECO1_SYNTH_DIR)
-	SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl che $(ECO1_SYNTH_DIR) constraints/che_func.sdc \
-	    $(ECO1_RTL) 2>&1 | tee $(ECO1_SYNTH_DIR)/synth.log
-	test -s $@
-	@if grep -q 'SV-276' $(ECO1_SYNTH_DIR)/synth.log; then \
-	    rm -f $@; echo "ECO 1 SYNTHESIS FAIL: $$(grep -c 'SV-276' $(ECO1_SYNTH_DIR)/synth.log) reads can pass an array's end"; \
-	    exit 1; fi
-	@echo "ECO 1 SYNTHESIS PASS: no read can pass an array's end"
-
-# The patched netlist with the routed layout's scan flops and chains, then the ECO and the finish on it
-$(STAMP_DIR)/eco1_target: FORCE $(ECO1_SYNTH_DIR)/che.v $(PNR_DIR)/8_final.odb
-	@$(STAMP) $@ $(ECO1_SYNTH_DIR)/che.v $(PNR_DIR)/che.v $(PNR_DIR)/scan_chains.txt flow/eco1_target.tcl \
-	    flow/scan_swap.tcl $(FLOW_COMMON)
-
-$(ECO1_PNR_DIR)/eco1_target.v: $(STAMP_DIR)/eco1_target
-	mkdir -p $(ECO1_LOG_DIR) $(ECO1_PNR_DIR)
-	$(ECO1_LAYOUT) -log $(ECO1_LOG_DIR)/eco1_target.log flow/eco1_target.tcl
-	test -s $@
-
-$(STAMP_DIR)/eco1: FORCE $(ECO1_PNR_DIR)/eco1_target.v
-	@$(STAMP) $@ $(ECO1_PNR_DIR)/eco1_target.v $(PNR_DIR)/8_final.odb $(PNR_DIR)/8_final.spef flow/eco1.tcl \
-	    tools/hooks/eco1/netlist.tcl $(FLOW_COMMON)
-
-$(ECO1_PNR_DIR)/7_eco.odb: $(STAMP_DIR)/eco1
-	$(ECO1_LAYOUT) -log $(ECO1_LOG_DIR)/eco1.log flow/eco1.tcl
-	test -s $@
-
-$(STAMP_DIR)/eco1_finish: FORCE $(ECO1_PNR_DIR)/7_eco.odb
-	@$(STAMP) $@ $(ECO1_PNR_DIR)/7_eco.odb flow/finish.tcl flow/ir_drop.tcl $(FLOW_COMMON)
-
-$(ECO1_PNR_DIR)/8_final.odb: $(STAMP_DIR)/eco1_finish
-	$(ECO1_LAYOUT) -log $(ECO1_LOG_DIR)/finish.log flow/finish.tcl
-	cp $(PNR_DIR)/scan_chains.txt $(ECO1_PNR_DIR)/scan_chains.txt
-	test -s $@
-
-eco1-pnr: $(ECO1_PNR_DIR)/8_final.odb
-
 # Layout checks of the project's own, on saved stages. The clock check needs a stage with the tree built.
 CHECK_STAGE ?= 8_final
 CLOCK_STAGE ?= $(CHECK_STAGE)
@@ -168,20 +115,6 @@ layout-checks:
 	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) -log $(LOG_DIR)/floorplan_check.log tests/flow/floorplan_check.tcl
 	CHECK_STAGE=$(CLOCK_STAGE) $(LAYOUT) -log $(LOG_DIR)/clock_check.log tests/flow/clock_check.tcl
 	CHECK_STAGE=4_1_global $(LAYOUT) -log $(LOG_DIR)/crossbar_check.log tests/flow/crossbar_check.tcl
-
-# The project's own checks on the ECO 1 layout: scan flush of its netlist, and the floorplan, clock and crossbar
-# checks on its final database, which has no placement stage of its own
-.PHONY: eco1-checks
-eco1-checks:
-	$(MAKE) scan-flush SCAN_NETLIST=$(ECO1_PNR_DIR)/che.v SCAN_CHAINS=$(ECO1_PNR_DIR)/scan_chains.txt \
-	    BUILD=$(ECO1_DIR)
-	mkdir -p $(ECO1_LOG_DIR)
-	CHE_RESULTS=$(ECO1_PNR_DIR) CHECK_STAGE=8_final $(LAYOUT) -log $(ECO1_LOG_DIR)/floorplan_check.log \
-	    tests/flow/floorplan_check.tcl
-	CHE_RESULTS=$(ECO1_PNR_DIR) CHECK_STAGE=8_final $(LAYOUT) -log $(ECO1_LOG_DIR)/clock_check.log \
-	    tests/flow/clock_check.tcl
-	CHE_RESULTS=$(ECO1_PNR_DIR) CHECK_STAGE=8_final CHECK_DENSITY=0 $(LAYOUT) -log $(ECO1_LOG_DIR)/crossbar_check.log \
-	    tests/flow/crossbar_check.tcl
 
 # Plant a fault of the layout checks in a copy of the build: FAULT_SCRIPT edits a saved stage in place
 .PHONY: fault-stage
@@ -205,18 +138,6 @@ xprop:
 	poppy sim -f $(BUILD)/xprop/files.f --top che_xprop_tb --seed $(SIM_SEED) 2>&1 | tee $(BUILD)/xprop/run.log
 	grep -q '^XPROP PASS' $(BUILD)/xprop/run.log
 
-# Four-state reset check and flat equivalence on ECO 1, from the patched copy of the RTL
-.PHONY: eco1-xprop eco1-equiv
-eco1-xprop: $(ECO1_SRC)/patched
-	mkdir -p $(ECO1_DIR)/xprop
-	grep -v che_tb.sv tb/che_tb.f | sed 's#^rtl/#$(ECO1_SRC)/rtl/#' > $(ECO1_DIR)/xprop/files.f
-	echo tests/xprop/che_xprop_tb.sv >> $(ECO1_DIR)/xprop/files.f
-	poppy sim -f $(ECO1_DIR)/xprop/files.f --top che_xprop_tb --seed $(SIM_SEED) 2>&1 | tee $(ECO1_DIR)/xprop/run.log
-	grep -q '^XPROP PASS' $(ECO1_DIR)/xprop/run.log
-
-eco1-equiv: $(ECO1_PNR_DIR)/8_final.odb
-	$(MAKE) equiv BUILD=$(ECO1_DIR) SYNTH_DIR=$(ECO1_SYNTH_DIR) EQUIV_NETLIST=$(ECO1_PNR_DIR)/che.v RTL='$(ECO1_RTL)'
-
 # Bench runs, one for each plusargs entry of design.json
 BENCH_FIELD = python3 -c 'import json, sys; value = json.load(open("design.json"))["bench"][sys.argv[1]]; \
     print(value if isinstance(value, str) else sys.argv[2].join(value))'
@@ -232,12 +153,6 @@ sim:
 request-monitor:
 	REQUEST_SIM='poppy sim -f {files} --top {top} --seed $(SIM_SEED) --threads $(SIM_THREADS) {args}' \
 	    python3 tests/mutants/request_monitor.py --out $(BUILD)/request_monitor
-
-# Array reads past an end in every bench run, with the monitor bound into the refit and row factor units
-.PHONY: read-monitor
-read-monitor:
-	READ_SIM='poppy sim -f {files} --top {top} --seed $(SIM_SEED) --threads $(SIM_THREADS) {args}' \
-	    python3 eco/reach/read_monitor.py --out $(BUILD)/read_monitor
 
 # Scan flush of a stitched netlist
 SCAN_NETLIST ?= $(PNR_DIR)/che.v
