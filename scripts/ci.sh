@@ -35,7 +35,7 @@ make synth SYNTH_THREADS=8 > build/ci/synth.log 2>&1
 code=$?
 gate synthesis $code "$(grep '^synth: cells' build/ci/synth.log)"
 if [ $code -eq 0 ]; then
-    echo "ci: layout through detailed routing, the routed ECO and finishing"
+    echo "ci: layout through detailed routing, the routed repair and finishing"
     ROUTE_WNS_LIMIT=1000 make pnr-finish PNR_THREADS=8 > build/ci/layout.log 2>&1
     code=$?
     gate layout $code "$(grep -E '^Error' build/ci/layout.log | tail -1)"
@@ -61,35 +61,21 @@ if [ $code -eq 0 ]; then
         make equiv > build/ci/equiv.log 2>&1
         gate equiv_flow $? "$(grep -E '^equiv: .*exit' build/ci/equiv.log | tail -1)"
 
-        # Apply ECO 1 to the routed layout, check it and prove it equal to the patched RTL
-        echo "ci: ECO 1 on the routed layout"
-        make eco1-pnr PNR_THREADS=8 SYNTH_THREADS=8 > build/ci/eco1_layout.log 2>&1
-        code=$?
-        gate eco1_layout $code "$(grep -E '^eco1: (cells|nets)_' build/ci/eco1_layout.log | tr '\n' ' ')"
-        if [ $code -eq 0 ]; then
-            echo "ci: ECO 1 checks and equivalence"
-            make eco1-checks PNR_THREADS=8 > build/ci/eco1_checks.log 2>&1
-            gate eco1_checks $? "$(grep -E 'PASS|FAIL' build/ci/eco1_checks.log | tail -4 | tr '\n' ' ')"
-            make eco1-equiv > build/ci/eco1_equiv.log 2>&1
-            gate eco1_equiv $? "$(grep -E '^equiv: .*exit' build/ci/eco1_equiv.log | tail -1)"
-        fi
+        # Hold the abstract's pins to the pin tables of the integration guide
+        echo "ci: pin check"
+        make pin-check > build/ci/pin_check.log 2>&1
+        gate pin_check $? "$(tail -1 build/ci/pin_check.log)"
     fi
 fi
 
-# Decide the nine reads that ECO 1 defines, and count them in the bench runs
-echo "ci: ECO 1 read proofs"
-make eco1-reach > build/ci/eco1_reach.log 2>&1
-gate eco1_reach $? "$(grep -E 'READ PROOF|READ MONITOR CHECK' build/ci/eco1_reach.log | tr '\n' ' ')"
+# Prove each SRAM wrapper with its clock gate equal to the ungated wrapper
+echo "ci: SRAM clock gate proofs"
+make sram-gate-proof > build/ci/sram_gate_proof.log 2>&1
+gate sram_gate_proof $? "$(grep -E 'SRAM GATE PROOF' build/ci/sram_gate_proof.log | tail -1)"
 
 wait $bench_pid
 gate bench_check $? "$(tail -1 build/ci/bench.log)"
 grep -E '^(PASS|FAIL|OPEN)|^SIGNOFF' build/ci/bench.log
-
-# Run the bench on the patched RTL of ECO 1
-echo "ci: ECO 1 bench"
-make eco1-bench SIGNOFF_CORES=4 > build/ci/eco1_bench.log 2>&1
-gate eco1_bench $? "$(tail -1 build/ci/eco1_bench.log)"
-grep -E '^(PASS|FAIL|OPEN)|^SIGNOFF' build/ci/eco1_bench.log
 
 if [ $status -eq 0 ]; then
     echo "ci: all checks passed or are listed"
