@@ -124,3 +124,17 @@ command = "make equiv EQUIV_THREADS=3"
 says = "EQUIV FAIL (refuted"
 needs = ["build/che/pnr/che.v", "build/che/synth/stages/*"]
 release = true
+
+# Release 1.3 power recovery: 10% below release 1.2's 137.54 mW on the sign-off workload, with no leakage
+# bought for it, and a setup guard at SS for the SRAMs' typical-only timing
+[[goal]]
+figure = "power_mw"
+max = 123.7
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 2.07
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
