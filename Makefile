@@ -65,7 +65,7 @@ views-check: views
 PIN_LEF ?= $(PNR_DIR)/che.lef
 
 pin-check:
-	python3 tests/views/pin_check.py $(PIN_LEF) doc/integration.rst
+	python3 tests/views/pin_check.py $(PIN_LEF)
 
 # Two-copy proofs that each SRAM wrapper with its clock gate equals the ungated wrapper of release 1.2
 sram-gate-proof:

@@ -125,6 +125,14 @@ says = "EQUIV FAIL (refuted"
 needs = ["build/che/pnr/che.v", "build/che/synth/stages/*"]
 release = true
 
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/pin_moved.py build/che/pnr/che.lef build/pin_check"
+command = "python3 tests/views/pin_check.py build/pin_check/che_pin_moved.lef"
+says = "PIN CHECK FAIL"
+needs = ["build/che/pnr/che.lef"]
+release = true
+
 # Release 1.3 power recovery: 10% below release 1.2's 137.54 mW on the sign-off workload, with no leakage
 # bought for it, and a setup guard at SS for the SRAMs' typical-only timing
 [[goal]]
