@@ -169,23 +169,9 @@ foreach channel $channels {
 # Keep signals on M7 and below
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Place the clock and reset pins at the southwest corner
-set corner_x [expr {$margin_x + 2.0}]
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $corner_x 0] -force_to_die_boundary
-place_pin -pin_name core_rst_n -layer $pin_layer_vertical -location [list [expr {$corner_x + 1.0}] 0] -force_to_die_boundary
-
-# Place the stream, ring and scan pins by edge
-set_io_pin_constraint -region left:* -pin_names [get_ports {pilot_tvalid pilot_tready pilot_tdata[*] pilot_tlast}]
-set_io_pin_constraint -region right:* -pin_names [get_ports {atom_tvalid atom_tready atom_tdata[*] atom_tlast}]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {ring_* scan_*}]
-set intake_low [expr {$core_middle - $wide_height / 2 - $macro_halo}]
-set intake_high [expr {$core_middle + $wide_height / 2 + $macro_halo}]
-set east_low [expr {$list_bottom - $list_height - $macro_gap - $macro_halo - $macro_grid}]
-set east_high [expr {$gram_bottom + $gram_height + $macro_halo}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance $pin_corner_keepout \
-    -exclude [format "left:%.2f-%.2f" $intake_low $intake_high] \
-    -exclude [format "right:%.2f-%.2f" $east_low $east_high]
+# Place every signal pin where release 1.2 has it. place_pins follows the netlist's connections, so a new
+# netlist would move pins that the integration has already taken.
+source [file join [file dirname [info script]] pin_placement.tcl]
 
 # Swap the flops for their scan twins
 run_hook floorplan_pre_scan
