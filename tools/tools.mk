@@ -96,9 +96,9 @@ $$(PNR_DIR)/$(3).odb: $$(STAMP_DIR)/$(1)
 pnr-$(1): $$(PNR_DIR)/$(3).odb
 endef
 
-$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/che.v,2_floorplan,flow/scan_swap.tcl))
+$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/che.v,2_floorplan,flow/scan_swap.tcl flow/pin_placement.tcl))
 $(eval $(call layout_stage,pdn,$(PNR_DIR)/2_floorplan.odb,3_pdn,))
-$(eval $(call layout_stage,place,$(PNR_DIR)/3_pdn.odb,4_place,flow/scan_stitch.tcl))
+$(eval $(call layout_stage,place,$(PNR_DIR)/3_pdn.odb,4_place,flow/scan_stitch.tcl flow/spares.tcl))
 $(eval $(call layout_stage,cts,$(PNR_DIR)/4_place.odb,5_cts,))
 $(eval $(call layout_stage,route,$(PNR_DIR)/5_cts.odb,6_route,))
 $(eval $(call layout_stage,eco,$(PNR_DIR)/6_route.odb,7_eco,))
