@@ -25,7 +25,9 @@ proc is_clock_pin {iterm} {
     expr {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK clk}}
 }
 
-# Take the macros' clock pins off the clock nets, so that the tree builder puts them on no tree of their own
+# Take the macros' clock pins off the clock nets, so that the tree builder puts them on no tree of their own.
+# A macro behind a clock gate of its own is taken off at the gate's clock pin, so that the gate hangs on the
+# register tree in the macro's place.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -33,10 +35,30 @@ foreach inst [$block getInsts] {
     }
     set pin [$inst findITerm clk]
     set net [$pin getNet]
-    if {$net ne "NULL"} {
-        lappend macro_clocks [list $inst [$net getName]]
-        $pin disconnect
+    if {$net eq "NULL"} {
+        continue
     }
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] &&
+            [llength [$net getITerms]] == 2} {
+        set gate [$driver getInst]
+        set pin [$gate findITerm CLK]
+        set net [$pin getNet]
+
+        # Move the gate beside the macro's clock pin: an ICGx1 across 13 um of wire took 138 ps at SS
+        lassign [[$inst findITerm clk] getAvgXY] found clk_x clk_y
+        set box [$inst getBBox]
+        set gap [expr {round(1.0 * $dbu)}]
+        if {$clk_x - [$box xMin] < [$box xMax] - $clk_x} {
+            set gate_x [expr {[$box xMin] - $gap - [[$gate getMaster] getWidth]}]
+        } else {
+            set gate_x [expr {[$box xMax] + $gap}]
+        }
+        $gate setLocation $gate_x [expr {$clk_y - [[$gate getMaster] getHeight] / 2}]
+        $gate setPlacementStatus PLACED
+    }
+    lappend macro_clocks [list $inst $pin [$net getName]]
+    $pin disconnect
 }
 puts "took [llength $macro_clocks] macro clock pins off their nets"
 
@@ -180,13 +202,12 @@ proc leaf_nets {root} {
 
 set macro_buffers {}
 set macro_hookups {}
-foreach pair $macro_clocks {
-    lassign $pair inst name
+foreach entry $macro_clocks {
+    lassign $entry inst pin name
     set root [$block findNet $name]
     if {$name eq [$port_net getName]} {
         set root [$block findNet $trunk_end]
     }
-    set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
     set best NULL
     set best_distance 0
@@ -210,7 +231,20 @@ foreach pair $macro_clocks {
     [$buffer findITerm Y] connect $net
     $pin connect $net
     lappend macro_buffers $buffer
-    lappend macro_hookups [list $buffer $pin $parent $best $leaf_x $leaf_y [expr {round($pin_x)}] [expr {round($pin_y)}]]
+
+    # Offer the leaf net and the buffered nets above it as feeds, since a macro behind its own clock gate
+    # needs its clock about one gate delay early
+    set feeds [list $best $parent]
+    set feed $parent
+    for {set level 0} {$level < 4} {incr level} {
+        set driver [driver_of $feed]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set feed [[[$driver getInst] findITerm A] getNet]
+        lappend feeds $feed
+    }
+    lappend macro_hookups [list $buffer $inst $feeds $leaf_x $leaf_y [expr {round($pin_x)}] [expr {round($pin_y)}]]
 }
 global_connect
 
@@ -240,32 +274,32 @@ set aim [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
 puts [format "register clock arrivals %.1f to %.1f ps at SS, macros aimed at the median, %.1f ps" \
     [lindex $register_arrivals 0] [lindex $register_arrivals end] $aim]
 
-# Try each macro's buffer fed from the leaf's parent or from the leaf net, beside the leaf or at the pin, and
-# keep the nearest to the aim. A parent feed comes about one loaded leaf stage early, and a long wire from the
-# parent net to the pin came 90 ps late, so no single hook-up suits every macro.
+# Try each macro's buffer fed from each offered net, beside the leaf or at the pin, and keep the nearest to
+# the aim. A parent feed comes about one loaded leaf stage early, and a long wire from the parent net to the
+# pin came 90 ps late, so no single hook-up suits every macro.
 foreach hookup $macro_hookups {
-    lassign $hookup buffer pin parent leaf_net leaf_x leaf_y pin_x pin_y
+    lassign $hookup buffer inst feeds leaf_x leaf_y pin_x pin_y
     set choices {}
-    foreach feed [list $parent $leaf_net] {
+    foreach feed $feeds {
         foreach place [list [list $leaf_x $leaf_y] [list $pin_x $pin_y]] {
             [$buffer findITerm A] disconnect
             [$buffer findITerm A] connect $feed
             $buffer setLocation {*}$place
             estimate_parasitics -placement
-            set arrival [clock_arrival [get_pins [[$pin getInst] getName]/clk]]
+            set arrival [clock_arrival [get_pins [$inst getName]/clk]]
             if {$arrival ne {}} {
                 lappend choices [list [expr {abs($arrival - $aim)}] $arrival $feed $place]
             }
         }
     }
     if {![llength $choices]} {
-        error "no clock arrival at [[$pin getInst] getName]/clk"
+        error "no clock arrival at [$inst getName]/clk"
     }
     lassign [lindex [lsort -real -index 0 $choices] 0] miss arrival feed place
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
     $buffer setLocation {*}$place
-    puts [format "  %s clk behind %s from %s, %.1f ps" [[$pin getInst] getName] [$buffer getName] \
+    puts [format "  %s clk behind %s from %s, %.1f ps" [$inst getName] [$buffer getName] \
         [$feed getName] $arrival]
 }
 detailed_placement
