@@ -16,6 +16,9 @@ if {[file exists $scan_stitch_script]} {
 }
 save_stage 4_1_global
 
+# Add the spare cell islands after the chains are stitched, so that their flops stay out of the chains
+source [file join [file dirname [info script]] spares.tcl]
+
 # Buffer every signal port, so that each one meets a single cell of known drive and load
 buffer_ports -inputs -outputs
 
