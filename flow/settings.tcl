@@ -110,5 +110,8 @@ if {[info exists ::env(ROUTE_WNS_LIMIT)]} {
     set route_wns_limit $::env(ROUTE_WNS_LIMIT)
 }
 
+# Routed repair: SLVT cells trade for LVT while their paths keep this much setup slack at SS
+set leakage_margin 20.0
+
 # Finish
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
