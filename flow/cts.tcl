@@ -45,7 +45,9 @@ foreach inst [$block getInsts] {
         set pin [$gate findITerm CLK]
         set net [$pin getNet]
 
-        # Move the gate beside the macro's clock pin: an ICGx1 across 13 um of wire took 138 ps at SS
+        # Size the gate up and move it beside the macro's clock pin: an ICGx1 across 13 um of wire took 138 ps
+        # at SS, and beside the pin it still came about two buffer stages behind the registers
+        $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
         lassign [[$inst findITerm clk] getAvgXY] found clk_x clk_y
         set box [$inst getBBox]
         set gap [expr {round(1.0 * $dbu)}]
@@ -244,7 +246,7 @@ foreach entry $macro_clocks {
         set feed [[[$driver getInst] findITerm A] getNet]
         lappend feeds $feed
     }
-    lappend macro_hookups [list $buffer $inst $feeds $leaf_x $leaf_y [expr {round($pin_x)}] [expr {round($pin_y)}]]
+    lappend macro_hookups [list $buffer $inst $pin $feeds $leaf_x $leaf_y [expr {round($pin_x)}] [expr {round($pin_y)}]]
 }
 global_connect
 
@@ -276,19 +278,35 @@ puts [format "register clock arrivals %.1f to %.1f ps at SS, macros aimed at the
 
 # Try each macro's buffer fed from each offered net, beside the leaf or at the pin, and keep the nearest to
 # the aim. A parent feed comes about one loaded leaf stage early, and a long wire from the parent net to the
-# pin came 90 ps late, so no single hook-up suits every macro.
+# pin came 90 ps late, so no single hook-up suits every macro. A macro's own clock gate may also hang on the
+# net without the buffer, since the gate is a clock stage itself: behind gate and buffer the far atom lists
+# came 50 ps late even from the trunk.
 foreach hookup $macro_hookups {
-    lassign $hookup buffer inst feeds leaf_x leaf_y pin_x pin_y
+    lassign $hookup buffer inst pin feeds leaf_x leaf_y pin_x pin_y
+    set buffer_net [[$buffer findITerm Y] getNet]
+    set gated [string match ICG* [[[$pin getInst] getMaster] getName]]
     set choices {}
     foreach feed $feeds {
-        foreach place [list [list $leaf_x $leaf_y] [list $pin_x $pin_y]] {
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $feed
-            $buffer setLocation {*}$place
+        foreach place [list [list $leaf_x $leaf_y] [list $pin_x $pin_y] direct] {
+            if {$place eq "direct"} {
+                if {!$gated} {
+                    continue
+                }
+                $pin disconnect
+                $pin connect $feed
+            } else {
+                [$buffer findITerm A] disconnect
+                [$buffer findITerm A] connect $feed
+                $buffer setLocation {*}$place
+            }
             estimate_parasitics -placement
             set arrival [clock_arrival [get_pins [$inst getName]/clk]]
             if {$arrival ne {}} {
                 lappend choices [list [expr {abs($arrival - $aim)}] $arrival $feed $place]
+            }
+            if {$place eq "direct"} {
+                $pin disconnect
+                $pin connect $buffer_net
             }
         }
     }
@@ -296,6 +314,15 @@ foreach hookup $macro_hookups {
         error "no clock arrival at [$inst getName]/clk"
     }
     lassign [lindex [lsort -real -index 0 $choices] 0] miss arrival feed place
+    if {$place eq "direct"} {
+        $pin disconnect
+        $pin connect $feed
+        set macro_buffers [lsearch -all -inline -not -exact $macro_buffers $buffer]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+        puts [format "  %s clk behind its clock gate on %s, %.1f ps" [$inst getName] [$feed getName] $arrival]
+        continue
+    }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
     $buffer setLocation {*}$place

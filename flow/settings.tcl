@@ -97,6 +97,7 @@ set trunk_width 0.16
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
+set macro_gate_cell ICGx3_ASAP7_75t_L
 set max_insertion 380.0
 set max_skew 60.0
 set cts_skew_target 45.0

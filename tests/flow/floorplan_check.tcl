@@ -208,12 +208,30 @@ proc clock_port {inst} {
     return ""
 }
 
+# Count the scan flops. A spare flop stays outside the chains, and counts as listed only with its scan input
+# on a tie cell.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set tied 0
+    set net [[$inst findITerm SI] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+    }
+    if {$tied && [regexp {^spare_\d+_\d+_flop_\d+$} [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
+puts "  $spare_flops spare flops with a tied scan input, outside the chains"
 set chained 0
 for {set index 0} {$index < $scan_chain_count} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]

@@ -13,6 +13,7 @@ from pathlib import Path
 LIB_DIR = Path("/opt/orfs/flow/platforms/asap7/lib/NLDM")
 CHAINS = 16
 MARGIN_CYCLES = 64
+SPARE_FLOP = re.compile(r"^spare_\d+_\d+_flop_\d+$")
 
 
 def say(text):
@@ -190,6 +191,16 @@ def trace_chains(netlist, cells):
             if directions.get(pin) == "input" and net:
                 loads.setdefault(nets.find(net), []).append((name, pin))
     scan_cells = {name for name, (cell, _) in netlist["instances"].items() if cell.startswith("SDF")}
+
+    # Leave out the spare flops, each with its scan input on a tie cell
+    tie_nets = set()
+    for name, (cell, pins) in netlist["instances"].items():
+        if cell.startswith("TIE"):
+            tie_nets.update(nets.find(net) for net in pins.values() if net)
+    spares = {name for name in scan_cells if SPARE_FLOP.match(name)
+              and nets.find(netlist["instances"][name][1].get("SI", "")) in tie_nets}
+    scan_cells -= spares
+    say(f"{len(spares)} spare flops with a tied scan input, outside the chains")
 
     def next_stage(net, out_port):
         # Walk through buffers and inverters to the scan inputs and the scan output that this net reaches
