@@ -232,8 +232,9 @@ iteration.
 Indexes outside a table
 -----------------------
 
-Changed in ECO 1. Some small tables are read in every cycle at an index that
-the control computes whether or not the value is then used. An index outside
+Changed in ECO 1, and part of the RTL since release 1.3. Some small tables
+are read in every cycle at an index that the control computes whether or not
+the value is then used. An index outside
 a table's range reads zero. Release 1.1 left that value undefined.
 
 =============  =========================  ======================  ==============================
@@ -321,6 +322,14 @@ instances                          macro             use
 The kit's behavioural models OR each write into the old word, and
 fakeram7_128x64 has none, so the project's own models in ``tb/models`` stand
 for every macro in simulation and at sign-off.
+
+Changed in release 1.3. Each macro's clock passes through a clock gate of its
+own in the SRAM wrapper, enabled by the macro's chip enable, with the test
+enable held low. A macro does nothing on an edge with its chip enable low, so
+the gate keeps every access, and it stops the clock pin in the cycles without
+one. The macro Liberty views charge the clock pin's energy at every edge, and
+the workload accesses the residual banks in about 36% of cycles and the other
+macros in 35% or less, so the gates save about 42 mW.
 
 Clocks and resets
 -----------------
