@@ -36,7 +36,7 @@ UNATTRIBUTED = "logic without a unit"
 ROLES = ["clock buffers", "clock gates", "registers", "macros, Liberty", "macros, fixed", "logic",
          "repair and hold buffers", "port buffers", "tie", "fill, decap and tap"]
 
-FLOW_NAMES = re.compile(r"^(clkbuf_|clknet_|clock_macro_|clock_trunk_|FILLER_|PHY_EDGE_ROW_|TAP_|ANTENNA_)"
+FLOW_NAMES = re.compile(r"^(clkbuf_|clknet_|clock_macro_|clock_trunk_|FILLER_|PHY_EDGE_ROW_|TAP_|ANTENNA_|spare_)"
                         r"|^(rebuffer|hold|fanout|load_slew|split|clone|wire|max_cap|remap|input|output)\d+$")
 SYNTH_NAMES = re.compile(r"^_\d+_(_eco\d+|_\d+)?$|^eco\d+$")
 REPAIR_NAMES = re.compile(r"^(rebuffer|hold|fanout|load_slew|split|clone|wire|max_cap)\d+$")
@@ -479,6 +479,12 @@ def analyse(folder, limits):
         if info and info["sequential"] and not info["icg"] and not REGISTER_CELLS.match(cell):
             raise Failure(f"{name}: sequential cell {cell} is neither a register nor a clock gate")
 
+    # Report the spare cells, which count with the flow's cells
+    spares = [row for name, row in instances_tsv.items() if name.startswith("spare_")]
+    if spares:
+        progress(f"spare cells: {len(spares)}, {sum(sum(row[1:4]) for row in spares) * 1e3:.4f} mW, "
+                 f"leakage {sum(row[3] for row in spares) * 1e6:.3f} uW")
+
     # Trace the clock network
     roots = sorted(clock_periods)
     for root in roots:
@@ -734,17 +740,23 @@ def analyse(folder, limits):
                    "The duty of ce_in and we_in is their static probability, so ce_in duty is the share "
                    "of cycles in which the macro is accessed. Clock-pin power is the Liberty clock-pin "
                    "energy times the pin's toggle rate, and idle clock power is the part of it spent in "
-                   "cycles without an access. Note that the macro Liberty views charge the clock pin "
+                   "clocked cycles without an access. Note that the macro Liberty views charge the clock pin "
                    "whether or not ce_in is asserted.", primary=4)
     macro_records = {name: record for name, record in registers.items() if "enable" in record}
+
+    # Count as idle the clocked cycles without an access, which a clock gate on the enable removes
+    def idle_clock(record):
+        clocked = record["clock"] / record["root_toggles"]
+        return record["clock_w"] * max(0.0, clocked - record["enable"]) / clocked if clocked > 0 else 0.0
+
     for name in sorted(macro_records):
         record = macro_records[name]
         liberty = sum(instances_tsv[name][1:])
         macros.add(name, record["cell"], 100 * (1 - record["clock"] / record["root_toggles"]),
                    100 * record["enable"], 100 * record["write"], record["clock_w"] * mw,
-                   record["clock_w"] * (1 - record["enable"]) * mw, liberty * mw, fixed_by_instance[name] * mw)
+                   idle_clock(record) * mw, liberty * mw, fixed_by_instance[name] * mw)
     clock_pins = sum(record["clock_w"] for record in macro_records.values())
-    idle_pins = sum(record["clock_w"] * (1 - record["enable"]) for record in macro_records.values())
+    idle_pins = sum(idle_clock(record) for record in macro_records.values())
     enable = sum(record["enable"] for record in macro_records.values()) / max(len(macro_records), 1)
     write = sum(record["write"] for record in macro_records.values()) / max(len(macro_records), 1)
     macros.add("total", "", 100 * sum(1 - record["clock"] / record["root_toggles"]
