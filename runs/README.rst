@@ -149,3 +149,63 @@ otherwise. A dash marks a figure that the run did not produce.
      - 82,027 and 80,054 (synthesis)
      - 14,644 and 14,654 (sign-off)
      - ``signoff_release_1_2.txt``
+   * - l8 try 1, SRAM clock gates
+     - global route, stopped
+     - -295.7 (GR)
+     - -
+     - -
+     - -
+     - -
+     - 79,798 (synthesis)
+     - -
+     - ``l8_power_recovery.rst``
+   * - l8 try 2, gate beside the macro
+     - finish; pin check failed (22 rows moved)
+     - -5.7
+     - -
+     - +10.3 (FF)
+     - -
+     - 0 (router)
+     - 79,798 (synthesis)
+     - -
+     - ``l8_power_recovery.rst``
+   * - l8 try 3, pins as release 1.2
+     - finish
+     - +10.0
+     - -
+     - +10.0 (FF)
+     - -
+     - 0 (router)
+     - 79,798 (synthesis)
+     - -
+     - ``l8_power_recovery.rst``
+   * - l8 try 4, spare cells
+     - finish; sign-off power, slack and electrical
+     - +21.0
+     - -
+     - +10.2 (FF)
+     - -
+     - 0 (router)
+     - 79,798 (synthesis)
+     - -
+     - ``l8_power_recovery.rst``
+   * - l8 try 5, SLVT to LVT after routing
+     - finish; clock check failed (skew 62.1 ps)
+     - +17.9
+     - -
+     - +10.2 (FF)
+     - -
+     - 0 (router)
+     - 79,798 (synthesis)
+     - -
+     - ``l8_power_recovery.rst``
+   * - l8 (try 6), SRAM gates sized ICGx3, release 1.3 candidate
+     - finish, GDS, views, own checks, whole sign-off in the working build (29 passed; record failed on release 1.2's figures)
+     - +18.2 (sign-off)
+     - 0
+     - +5.8 (sign-off, shift FF)
+     - 1,044 edges over adjusted capacity after the global route repair, all with free tracks
+     - 0 (router and sign-off DRC)
+     - 79,798 (synthesis), 814 spare cells in layout
+     - 14,623 (sign-off)
+     - ``l8_power_recovery.rst``, ``signoff_l8.txt``
