@@ -54,8 +54,21 @@ spare cells, 814               metal-only ECOs need them           +0.05 uW leak
 
 *ECO 1.* ``eco1.patch`` applied to ``rtl/`` gives files byte for byte those
 of release 1.2's patched copy, and the equivalence checker proved the
-synthesized netlist of the folded RTL equal to that copy, flat, in 40 s
-(``EQUIV PASS (proved)``, commit e6c37e5).
+synthesized netlist of the folded RTL (commit e6c37e5, 80,054 cells, as
+release 1.2's patched netlist) equal to that copy, flat, in 40 s
+(``EQUIV PASS (proved)``). The run took the RTL of release 1.2 from git,
+patched it as release 1.2's make did, and used the project's flat proof (the
+synthesis ran the same script and constraints as ``make synth``):
+
+.. code-block:: sh
+
+   git archive dedbbd6 rtl tb | tar -x -C build/fold/r12
+   patch -d build/fold/r12 -p1 < eco/eco1.patch
+   git archive e6c37e5 rtl | tar -x -C build/fold/folded
+   diff -r build/fold/r12/rtl build/fold/folded/rtl
+   make synth BUILD=build/fold RTL="<folded files in design.json order>"
+   make equiv BUILD=build/fold SYNTH_DIR=build/fold/synth \
+       EQUIV_NETLIST=build/fold/synth/che.v RTL="<patched copy's files>"
 
 *SRAM clock gates.* Each wrapper (``che_sram_*``) puts a ``che_clock_gate``
 in front of its macro, enabled by the macro's own ``ce``, with the test
