@@ -270,6 +270,30 @@ def read_lef(path, macro_name):
     return lef
 
 
+# Read the pin placement script, one place_pin line a pin
+PLACE_PIN = re.compile(r"^place_pin -pin_name \{(\S+)\} -layer (\w+) -location \{(\S+) (\S+)\} "
+                       r"-pin_size \{(\S+) (\S+)\}$")
+
+
+def read_placement(path):
+    placed = {}
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = PLACE_PIN.match(line)
+            if not match:
+                raise Unparsed(f"{path}:{number}: not a place_pin line: {line}")
+            name, layer, *values = match.groups()
+            if name in placed:
+                raise Unparsed(f"{path}:{number}: {name} placed twice")
+            placed[name] = (layer, *(Fraction(value) for value in values))
+    if not placed:
+        raise Unparsed(f"{path}: no pin placed")
+    return placed
+
+
 # Edge and place of a pin shape, as the table generator takes them
 
 def edge_of(shape, size):
@@ -368,6 +392,8 @@ def main():
     parser.add_argument("lef", nargs="?", default="build/che/pnr/che.lef", help="abstract LEF of che")
     parser.add_argument("--guide", default=os.path.join(ROOT, "doc", "integration.rst"))
     parser.add_argument("--macro", default="che")
+    parser.add_argument("--placement", default=os.path.join(ROOT, "flow", "pin_placement.tcl"),
+                        help="every pin's place as release 1.2 has it")
     args = parser.parse_args()
 
     # Read both sides
@@ -434,8 +460,27 @@ def main():
                    f"({positions[0][1]} to {positions[-1][1]}), {row['low']} to {row['high']} um in the tables")
     say(f"{sum(edges.values())} signal pins compared: "
         + ", ".join(f"{edges[edge]} {edge}" for edge in EDGES if edges[edge]))
-    say("bits between the two ends of a bus row are held to the row's edge, layer, direction and size only, "
-        "because the tables give no position for them")
+    say("the tables give no position for the bits between a bus row's two ends, so the pin placement below "
+        "holds them")
+
+    # Compare every pin, bus bits included, with its place in release 1.2's routed DEF
+    say(f"reading {os.path.relpath(args.placement)}")
+    placed = read_placement(args.placement)
+    for name in sorted(set(signal) ^ set(placed)):
+        differ(f"{name}: {'in the LEF' if name in signal else 'in the pin placement'} alone")
+    for name in sorted(set(signal) & set(placed)):
+        shapes = signal[name]["shapes"]
+        layer, centre_x, centre_y, width, height = placed[name]
+        if len(shapes) != 1:
+            differ(f"{name}: {len(shapes)} shapes in the LEF")
+            continue
+        shape_layer, left, bottom, right, top = shapes[0]
+        found = (shape_layer, (left + right) / 2, (bottom + top) / 2, right - left, top - bottom)
+        if found != (layer, centre_x, centre_y, width, height):
+            differ(f"{name}: {shape_layer} at ({um(found[1])}, {um(found[2])}) um, {um(found[3])} x {um(found[4])} "
+                   f"um in the LEF; {layer} at ({um(centre_x)}, {um(centre_y)}) um, {um(width)} x {um(height)} um "
+                   "in the pin placement")
+    say(f"{len(placed)} pins compared one by one with the pin placement of release 1.2")
 
     # Compare the rows the generator would write
     if set(signal) == set(table_pins) and all(len(pin["shapes"]) == 1 for pin in signal.values()):
@@ -451,9 +496,9 @@ def main():
 
     if differences:
         count = f"{len(differences)} difference{'s' if len(differences) > 1 else ''}"
-        print(f"PIN CHECK FAIL: {count} between {args.lef} and the pin tables", flush=True)
+        print(f"PIN CHECK FAIL: {count} between {args.lef} and the pin tables or placement", flush=True)
         return 1
-    print(f"PIN CHECK PASS: {len(signal)} pins match the pin tables", flush=True)
+    print(f"PIN CHECK PASS: {len(signal)} pins match the pin tables and the pin placement", flush=True)
     return 0
 
 
