@@ -127,8 +127,8 @@ release = true
 
 [[fault]]
 name = "pin_moved"
-build = "python3 tests/faults/pin_moved.py build/che/pnr/che.lef build/pin_check"
-command = "python3 tests/views/pin_check.py build/pin_check/che_pin_moved.lef"
+build = "python3 tests/faults/pin_moved.py build/che/pnr/che.lef"
+command = "python3 tests/views/pin_check.py build/che/pnr/che.lef"
 says = "PIN CHECK FAIL"
 needs = ["build/che/pnr/che.lef"]
 release = true

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # deliberate test bug: one signal pin moved along its edge
-# Copy an abstract LEF into a build folder with one pin shifted by one M4 or M5 track (0.048 um), so that the
-# outline, layer, size and edge stay right and only the position tells.
+# Shift one pin of an abstract LEF by one M4 or M5 track (0.048 um), so that the outline, layer, size and edge
+# stay right and only the position tells. The sign-off command's fault copy edits the LEF in place, since its
+# clean run checks the same file without the fault.
 
 import argparse
 import os
@@ -11,7 +12,7 @@ from decimal import Decimal
 
 parser = argparse.ArgumentParser(description="Write a copy of che.lef with one signal pin moved along its edge.")
 parser.add_argument("lef", help="abstract LEF to copy")
-parser.add_argument("build", help="folder for the copy")
+parser.add_argument("build", nargs="?", help="folder for a copy; without it the LEF is edited in place")
 parser.add_argument("--pin", default="ring_clk")
 parser.add_argument("--distance", default="0.048", help="shift in um, positive to the north or east")
 args = parser.parse_args()
@@ -52,9 +53,11 @@ else:
 indent = lines[rects[0]][:len(lines[rects[0]]) - len(lines[rects[0]].lstrip())]
 lines[rects[0]] = f"{indent}RECT  " + " ".join(f"{value.normalize():f}" for value in (left, bottom, right, top)) + " ;\n"
 
-# Write the copy
-os.makedirs(args.build, exist_ok=True)
-path = os.path.join(args.build, "che_pin_moved.lef")
+# Write the copy, or the LEF itself
+path = args.lef
+if args.build:
+    os.makedirs(args.build, exist_ok=True)
+    path = os.path.join(args.build, "che_pin_moved.lef")
 with open(path, "w") as handle:
     handle.writelines(lines)
 print(f"fault: {args.pin} moved on the {edge} edge from {axis} {old:.3f} to {new:.3f} um, written to {path}")

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-# deliberate test bug: SLVT throughout the refit unit and the lanes
-# Rename every LVT logic cell of u_refit and the lanes to its SLVT twin in a DEF, in place, which takes the
-# SLVT share of layout l6 from 15.3 % to about 27 %.
+# deliberate test bug: SLVT for every LVT logic cell
+# Rename every LVT logic cell to its SLVT twin in a DEF, in place. On layout l6 the refit unit and the lanes
+# alone took the share over the limit. After the leakage recovery of layout l8 (5.7 % SLVT) they reach about
+# 17 %, so the whole design is swapped.
 
 import re
 import sys
 
 path = sys.argv[1]
-unit = re.compile(r"^\s*- (u_refit|g_lane)\S* (\w+)_ASAP7_75t_L ")
+cell = re.compile(r"^\s*- \S+ (\w+)_ASAP7_75t_L ")
 swapped = 0
 lines = []
 in_components = False
@@ -17,11 +18,11 @@ with open(path) as text:
             in_components = True
         elif line.startswith("END COMPONENTS"):
             in_components = False
-        match = unit.match(line) if in_components else None
-        if match and not re.match(r"(TAPCELL|FILLER|DECAP)", match.group(2)):
+        match = cell.match(line) if in_components else None
+        if match and not re.match(r"(TAPCELL|FILLER|DECAP)", match.group(1)):
             line = line.replace("_ASAP7_75t_L ", "_ASAP7_75t_SL ", 1)
             swapped += 1
         lines.append(line)
 with open(path, "w") as text:
     text.writelines(lines)
-print(f"fault: {swapped} LVT cells of u_refit and the lanes made SLVT in {path}")
+print(f"fault: {swapped} LVT logic cells made SLVT in {path}")
