@@ -131,7 +131,8 @@ try    change                                   placement  GR                fin
                                                                                              62.1 ps, atom lists
                                                                                              latest
 6, l8  SRAM gates sized ICGx3, hung on the      -145.8     -22.6 / +18.3     +16.3 / +10.5   clock 311.0 / 32.2 ps;
-       tree without a buffer                                                                 sign-off 29 passed, goals met
+       tree without a buffer                                                                 sign-off: 29 passed,
+                                                                                             goals met
 =====  =======================================  =========  ================  ==============  ===================
 
 Try 1 kept the flow's macro hook-up, which takes each macro's clock pin off
