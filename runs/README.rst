@@ -209,3 +209,13 @@ otherwise. A dash marks a figure that the run did not produce.
      - 79,798 (synthesis), 814 spare cells in layout
      - 14,623 (sign-off)
      - ``l8_power_recovery.rst``, ``signoff_l8.txt``
+   * - l8, release 1.3
+     - rebuilt from a clean clone (DEF byte for byte as the working build and CI), views, own checks, sign-off with the release bars: SIGNOFF PASS (30 passed); a first release run failed only the faults check on two project entries, since mended
+     - +18.2 (sign-off)
+     - 0
+     - +5.8 (sign-off, shift FF)
+     - as l8
+     - 0 (router and sign-off DRC)
+     - 79,798 (synthesis), 814 spare cells in layout
+     - 14,623 (sign-off)
+     - ``signoff_release_1_3.txt``, ``l8_power_recovery.rst``

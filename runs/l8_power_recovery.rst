@@ -4,7 +4,9 @@ Layout l8: power recovery
 Release 1.2 (layout l7 with ECO 1) drew 137.54 mW on the sign-off workload.
 Layout l8 carries the same function, ports, pins and outline at 1.47 GHz and
 draws 94.68 mW, with 1.98 mW of leakage and a setup slack of +18.2 ps at
-SS (sign-off run of commit 0aaf2e2, ``signoff_l8.txt``). The testbench, its models and its cases are
+SS (sign-off in the working build at commit 0aaf2e2, ``signoff_l8.txt``, and
+the same figures in the release run of commit ee5d948,
+``signoff_release_1_3.txt``). The testbench, its models and its cases are
 those that release 1.2 passed.
 
 Where the power went
@@ -131,8 +133,8 @@ try    change                                   placement  GR                fin
                                                                                              62.1 ps, atom lists
                                                                                              latest
 6, l8  SRAM gates sized ICGx3, hung on the      -145.8     -22.6 / +18.3     +16.3 / +10.5   clock 311.0 / 32.2 ps;
-       tree without a buffer                                                                 sign-off: 29 passed,
-                                                                                             goals met
+       tree without a buffer                                                                 release run: SIGNOFF
+                                                                                             PASS, 30 passed
 =====  =======================================  =========  ================  ==============  ===================
 
 Try 1 kept the flow's macro hook-up, which takes each macro's clock pin off
