@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+"""Core reset pulse widths"""
+
+import argparse
+import math
+import pathlib
+import re
+import sys
+import tkinter
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+SDC = ROOT / "constraints" / "che_func.sdc"
+LIB_DIR = pathlib.Path("/opt/orfs/flow/platforms/asap7/lib/NLDM")
+CORNERS = ["SS", "TT", "FF"]
+
+# Allow for a pulse shortened on its way to a first stage, because its falling and rising edges may take
+# different delays. This covers the rise and fall difference of the launching flop, the buffers and the gate
+# in front of the stage, and the late and early derates of 5 % on a path bounded at one core period.
+DISTORTION = 100.0
+
+# Shortest reset pulse at the pin, from the interface
+PULSE = 20000.0
+
+# Cells and threshold voltages as placed in layout l8
+RING_CELL = ("SDFHx1_ASAP7_75t_L", "LVT")
+CORE_CELL = ("DFFHQNx1_ASAP7_75t_R", "RVT")
+
+# Stand-ins that record the clocks and skip every other command of the constraints
+SDC_STUBS = r"""
+set ::clock_period [dict create]
+set ::setup_uncertainty [dict create]
+proc create_clock {args} {
+    set name [lsearch -exact $args -name]
+    set period [lsearch -exact $args -period]
+    if {$name >= 0 && $period >= 0} {
+        dict set ::clock_period [lindex $args $name+1] [lindex $args $period+1]
+    }
+}
+proc get_clocks {names} {
+    return $names
+}
+proc set_clock_uncertainty {args} {
+    if {"-hold" in $args && "-setup" ni $args} {
+        return
+    }
+    set values [lsearch -all -inline -not -regexp $args {^-}]
+    if {[llength $values] == 2} {
+        foreach clock [lindex $values 1] {
+            dict set ::setup_uncertainty $clock [lindex $values 0]
+        }
+    }
+}
+proc source {args} {}
+proc unknown {args} {
+    return ""
+}
+"""
+
+
+class WidthError(Exception):
+    pass
+
+
+def groups(text, header):
+    """Return the body of every Liberty group that starts with header."""
+    bodies = []
+    for match in re.finditer(header, text):
+        depth = 1
+        for index in range(match.end(), len(text)):
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    bodies.append(text[match.end():index])
+                    break
+        else:
+            raise WidthError(f"a group {header!r} is not closed")
+    return bodies
+
+
+def one_group(text, header, where):
+    bodies = groups(text, header)
+    if len(bodies) != 1:
+        raise WidthError(f"{len(bodies)} groups match {header!r} in {where}")
+    return bodies[0]
+
+
+def constraint_limits(path, cell):
+    """Largest set-up and hold of pin D to the rising CLK over every table of the cell, in ps."""
+    if not path.is_file():
+        raise WidthError(f"no Liberty file {path}")
+    text = path.read_text()
+    if not re.search(r'\btime_unit\s*:\s*"1ps"\s*;', text):
+        raise WidthError(f"{path.name} gives no time unit of 1ps")
+    cell_text = one_group(text, rf'\bcell\s*\(\s*"?{cell}"?\s*\)\s*\{{', path.name)
+    pin_text = one_group(cell_text, r'\bpin\s*\(\s*"?D"?\s*\)\s*\{', f"{cell} of {path.name}")
+
+    # Take every table of every condition, rise and fall alike
+    limits = {}
+    for timing in groups(pin_text, r"\btiming\s*\(\s*\)\s*\{"):
+        related = re.search(r'\brelated_pin\s*:\s*"?(\w+)"?\s*;', timing)
+        kind = re.search(r"\btiming_type\s*:\s*(setup_rising|hold_rising)\s*;", timing)
+        if related is None or kind is None or related.group(1) != "CLK":
+            continue
+        tables = re.findall(r"\b(?:rise|fall)_constraint\s*\([^)]*\)\s*\{[^}]*?\bvalues\s*\(([^)]*)\)", timing)
+        numbers = [float(value) for table in tables
+                   for value in re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", table)]
+        if not numbers:
+            raise WidthError(f"a {kind.group(1)} group of {cell} in {path.name} has no table values")
+        name = kind.group(1).split("_")[0]
+        limits[name] = max(limits.get(name, -math.inf), max(numbers))
+    for name in ("setup", "hold"):
+        if name not in limits:
+            raise WidthError(f"{cell} in {path.name} has no {name} of D to the rising CLK")
+    return limits
+
+
+def clock_figures(sdc):
+    """Clock periods and set-up uncertainties of mode func, in ps."""
+    if not sdc.is_file():
+        raise WidthError(f"no constraints file {sdc}")
+    tcl = tkinter.Tcl()
+    tcl.eval(SDC_STUBS)
+    try:
+        tcl.evalfile(str(sdc))
+    except tkinter.TclError as error:
+        raise WidthError(f"{sdc.name} did not evaluate: {error}")
+    figures = {}
+    for clock in ("core_clk", "ring_clk"):
+        for table, name in (("clock_period", "period"), ("setup_uncertainty", "uncertainty")):
+            if tcl.eval(f"dict exists ${table} {clock}") != "1":
+                raise WidthError(f"{sdc.name} gives no {name} for {clock}")
+            value = tcl.eval(f"dict get ${table} {clock}")
+            try:
+                figures[clock, name] = float(value)
+            except ValueError:
+                raise WidthError(f"{sdc.name} gives {clock} a {name} of {value!r}")
+    return figures
+
+
+def cell_window(cell, threshold, lib_dir):
+    """Set-up and hold at each corner, and the largest of each."""
+    rows = []
+    for corner in CORNERS:
+        path = lib_dir / f"asap7sc7p5t_SEQ_{threshold}_{corner}_nldm_220123.lib"
+        limits = constraint_limits(path, cell)
+        rows.append((corner, limits["setup"], limits["hold"]))
+    return rows, max(row[1] for row in rows), max(row[2] for row in rows)
+
+
+def table(title, rows, total_name, total, period):
+    lines = [title]
+    lines += [f"  {name:<36} {value:9.2f}" for name, value in rows]
+    lines.append(f"  {total_name:<36} {total:9.2f}")
+    lines.append(f"  {f'divided by the core_clk period {period:g}':<36} {total / period:9.2f}")
+    return lines
+
+
+def derive(sdc, lib_dir, distortion, pulse):
+    """Return the table lines, the cycles the ring needs and the lows the core's first stage takes."""
+    clocks = clock_figures(sdc)
+    core_period = clocks["core_clk", "period"]
+    lines = []
+
+    # Ring side
+    rows, setup, hold = cell_window(*RING_CELL, lib_dir)
+    lines.append(f"{RING_CELL[0]} D to rising CLK, largest value of every table (ps)")
+    lines += [f"  {corner:<4}  setup {corner_setup:8.2f}  hold {corner_hold:8.2f}"
+              for corner, corner_setup, corner_hold in rows]
+    width = [
+        ("ring_clk period", clocks["ring_clk", "period"]),
+        ("set-up, largest of SS, TT and FF", setup),
+        ("hold, largest of SS, TT and FF", hold),
+        ("ring_clk set-up uncertainty", clocks["ring_clk", "uncertainty"]),
+        ("core_clk set-up uncertainty", clocks["core_clk", "uncertainty"]),
+        ("pulse distortion allowance", distortion),
+    ]
+    total = sum(value for _, value in width)
+    lines += table("Low pulse that the ring's first stage takes at any phase (ps)", width, "W", total,
+                   core_period)
+    required = math.ceil(total / core_period)
+
+    # Core side
+    rows, setup, hold = cell_window(*CORE_CELL, lib_dir)
+    lines.append(f"{CORE_CELL[0]} D to rising CLK, largest value of every table (ps)")
+    lines += [f"  {corner:<4}  setup {corner_setup:8.2f}  hold {corner_hold:8.2f}"
+              for corner, corner_setup, corner_hold in rows]
+    clear = [
+        ("interface reset pulse", pulse),
+        ("set-up, largest of SS, TT and FF", -setup),
+        ("hold, largest of SS, TT and FF", -hold),
+        ("core_clk set-up uncertainty", -clocks["core_clk", "uncertainty"]),
+        ("pulse distortion allowance", -distortion),
+    ]
+    total = sum(value for _, value in clear)
+    lines += table("Part of a reset pulse that the core's first stage samples low (ps)", clear, "clear",
+                   total, core_period)
+    lows = math.floor(total / core_period)
+    return lines, required, lows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--sdc", type=pathlib.Path, default=SDC)
+    parser.add_argument("--lib-dir", type=pathlib.Path, default=LIB_DIR)
+    parser.add_argument("--distortion", type=float, default=DISTORTION,
+                        help="allowance in ps for a pulse shortened on its way to a first stage")
+    parser.add_argument("--pulse", type=float, default=PULSE, help="shortest reset pulse at the pin in ps")
+    args = parser.parse_args()
+
+    try:
+        lines, required, lows = derive(args.sdc, args.lib_dir, args.distortion, args.pulse)
+    except WidthError as error:
+        print(f"width: {error}")
+        print("RESET WIDTH FAIL")
+        return 1
+    for line in lines:
+        print(line)
+    print(f"width: the ring needs {required} core cycles low (N_req = {required})")
+    print(f"width: a reset pulse at the pin gives the core's first stage at least {lows} lows")
+    print("RESET WIDTH PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
