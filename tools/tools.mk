@@ -30,6 +30,8 @@ LIBS = $(SS_LIBS) $(MACRO_LIBS)
 
 .PHONY: synth unit-% equiv equiv-units pnr $(addprefix pnr-,floorplan pdn place cts route eco finish) sim scan-flush layout-checks xprop request-monitor FORCE
 
+include tools/short_reset.mk
+
 # Synthesis, redone when the content of its inputs changes
 STAMP = scripts/stamp
 STAMP_DIR = $(BUILD)/stamps
@@ -161,3 +163,70 @@ SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 scan-flush:
 	SCAN_SIM='poppy sim -f {files} --top {top} --seed $(SIM_SEED) --threads $(SIM_THREADS)' \
 	    python3 tests/scan/scan_flush.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(BUILD)/scan_flush
+
+# ECO 2: the patched copy of the RTL, synthesized with the frozen script for the sign-off comparison, and the
+# metal-only change on the routed layout
+ECO2_DIR ?= $(BUILD)/eco2
+ECO2_SRC = $(ECO2_DIR)/src
+ECO2_RTL = $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL))
+ECO2_SYNTH_DIR = $(ECO2_DIR)/synth
+ECO2_PNR_DIR = $(ECO2_DIR)/pnr
+ECO2_LOG_DIR = $(ECO2_DIR)/logs
+ECO2_LAYOUT = CHE_RESULTS=$(ECO2_PNR_DIR) CHE_ECO_START=$(PNR_DIR) $(LAYOUT)
+
+.PHONY: eco2-synth eco2-pnr eco2-checks eco2-xprop eco2-equiv
+
+eco2-synth: $(ECO2_SYNTH_DIR)/che.v
+
+$(STAMP_DIR)/eco2_synth: FORCE $(ECO2_SRC)/patched
+	@$(STAMP) $@ $(ECO2_RTL) constraints/che_func.sdc tools/synth.tcl
+
+$(ECO2_SYNTH_DIR)/che.v: $(STAMP_DIR)/eco2_synth
+	mkdir -p $(ECO2_SYNTH_DIR)
+	SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl che $(ECO2_SYNTH_DIR) constraints/che_func.sdc \
+	    $(ECO2_RTL) 2>&1 | tee $(ECO2_SYNTH_DIR)/synth.log
+	test -s $@
+
+# The rewiring of spare cells on the routed layout of release 1.3, then the finish on it
+$(STAMP_DIR)/eco2: FORCE $(PNR_DIR)/8_final.odb
+	@$(STAMP) $@ $(PNR_DIR)/8_final.odb $(PNR_DIR)/8_final.spef $(PNR_DIR)/scan_chains.txt flow/eco2.tcl \
+	    $(FLOW_COMMON)
+
+$(ECO2_PNR_DIR)/7_eco.odb: $(STAMP_DIR)/eco2
+	mkdir -p $(ECO2_LOG_DIR) $(ECO2_PNR_DIR)
+	$(ECO2_LAYOUT) -log $(ECO2_LOG_DIR)/eco2.log flow/eco2.tcl
+	test -s $@
+
+$(STAMP_DIR)/eco2_finish: FORCE $(ECO2_PNR_DIR)/7_eco.odb
+	@$(STAMP) $@ $(ECO2_PNR_DIR)/7_eco.odb flow/finish.tcl flow/ir_drop.tcl $(FLOW_COMMON)
+
+$(ECO2_PNR_DIR)/8_final.odb: $(STAMP_DIR)/eco2_finish
+	$(ECO2_LAYOUT) -log $(ECO2_LOG_DIR)/finish.log flow/finish.tcl
+	test -s $@
+
+eco2-pnr: $(ECO2_PNR_DIR)/8_final.odb
+
+# The project's own checks on the ECO 2 layout: scan flush of its netlist with the stitched spares, and the
+# floorplan, clock and crossbar checks on its final database, which has no placement stage of its own
+eco2-checks:
+	$(MAKE) scan-flush SCAN_NETLIST=$(ECO2_PNR_DIR)/che.v SCAN_CHAINS=$(ECO2_PNR_DIR)/scan_chains.txt \
+	    BUILD=$(ECO2_DIR)
+	mkdir -p $(ECO2_LOG_DIR)
+	CHE_RESULTS=$(ECO2_PNR_DIR) CHECK_STAGE=8_final $(LAYOUT) -log $(ECO2_LOG_DIR)/floorplan_check.log \
+	    tests/flow/floorplan_check.tcl
+	CHE_RESULTS=$(ECO2_PNR_DIR) CHECK_STAGE=8_final $(LAYOUT) -log $(ECO2_LOG_DIR)/clock_check.log \
+	    tests/flow/clock_check.tcl
+	CHE_RESULTS=$(ECO2_PNR_DIR) CHECK_STAGE=8_final CHECK_DENSITY=0 $(LAYOUT) -log $(ECO2_LOG_DIR)/crossbar_check.log \
+	    tests/flow/crossbar_check.tcl
+
+# Four-state reset check and flat equivalence on ECO 2, from the patched copy of the RTL
+eco2-xprop: $(ECO2_SRC)/patched
+	mkdir -p $(ECO2_DIR)/xprop
+	grep -v che_tb.sv tb/che_tb.f | sed 's#^rtl/#$(ECO2_SRC)/rtl/#' > $(ECO2_DIR)/xprop/files.f
+	echo tests/xprop/che_xprop_tb.sv >> $(ECO2_DIR)/xprop/files.f
+	poppy sim -f $(ECO2_DIR)/xprop/files.f --top che_xprop_tb --seed $(SIM_SEED) 2>&1 | tee $(ECO2_DIR)/xprop/run.log
+	grep -q '^XPROP PASS' $(ECO2_DIR)/xprop/run.log
+
+# The search takes its hints from l8's synthesis, whose names the ECO netlist keeps; hints are never believed
+eco2-equiv: $(ECO2_PNR_DIR)/8_final.odb
+	$(MAKE) equiv BUILD=$(ECO2_DIR) SYNTH_DIR=$(SYNTH_DIR) EQUIV_NETLIST=$(ECO2_PNR_DIR)/che.v RTL='$(ECO2_RTL)'

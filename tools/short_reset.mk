@@ -1,0 +1,17 @@
+# Short core reset test
+
+SHORT_RESET_RTL_DIR ?= rtl
+SHORT_RESET_RTL ?= $(patsubst rtl/%,$(SHORT_RESET_RTL_DIR)/%,$(RTL))
+SHORT_RESET_NETLIST ?=
+SHORT_RESET_OUT ?= $(BUILD)/short_reset
+SHORT_RESET_FLAGS ?=
+SHORT_RESET_TIMEOUT ?= 1800
+
+.PHONY: short-reset
+
+# The RTL by default, the netlist when one is given (add --quick for it in SHORT_RESET_FLAGS)
+short-reset:
+	SHORT_RESET_SIM='poppy sim -f {files} --top {top} --seed $(SIM_SEED) --threads $(SIM_THREADS) {args}' \
+	    python3 tests/reset/short_reset.py --out $(SHORT_RESET_OUT) --seed $(SIM_SEED) \
+	    --timeout $(SHORT_RESET_TIMEOUT) $(SHORT_RESET_FLAGS) \
+	    $(if $(SHORT_RESET_NETLIST),--netlist $(SHORT_RESET_NETLIST),$(SHORT_RESET_RTL))
