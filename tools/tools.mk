@@ -56,12 +56,14 @@ unit-%:
 # Equivalence of the routed netlist, flat, against the RTL. The scan outputs leave both designs, since the
 # RTL ties them low, and scan_en and scan_mode are held at 0.
 EQUIV_NETLIST ?= $(PNR_DIR)/che.v
+EQUIV_VIA ?=
 
 equiv:
 	mkdir -p $(BUILD)
 	printf '%s\n' $(LIBS) > $(BUILD)/equiv_libs.txt
 	python3 tools/equiv_flat.py --out $(shell realpath -m $(BUILD))/equiv_flat --libs $(BUILD)/equiv_libs.txt \
-	    --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages --threads $(EQUIV_THREADS) $(RTL)
+	    --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages --threads $(EQUIV_THREADS) \
+	    $(if $(EQUIV_VIA),--via $(EQUIV_VIA)) $(RTL)
 
 # Equivalence, unit by unit
 # The top is proved with its children as boxes, then each child alone with the parameters that the top gives
@@ -227,6 +229,8 @@ eco2-xprop: $(ECO2_SRC)/patched
 	poppy sim -f $(ECO2_DIR)/xprop/files.f --top che_xprop_tb --seed $(SIM_SEED) 2>&1 | tee $(ECO2_DIR)/xprop/run.log
 	grep -q '^XPROP PASS' $(ECO2_DIR)/xprop/run.log
 
-# The search takes its hints from l8's synthesis, whose names the ECO netlist keeps; hints are never believed
-eco2-equiv: $(ECO2_PNR_DIR)/8_final.odb
-	$(MAKE) equiv BUILD=$(ECO2_DIR) SYNTH_DIR=$(SYNTH_DIR) EQUIV_NETLIST=$(ECO2_PNR_DIR)/che.v RTL='$(ECO2_RTL)'
+# The proof goes through the patched copy's own synthesis: the ECO netlist keeps l8's register names, which a
+# reference of the patched RTL numbers differently, and the search found no pairing in 50 minutes without it
+eco2-equiv: $(ECO2_PNR_DIR)/8_final.odb $(ECO2_SYNTH_DIR)/che.v
+	$(MAKE) equiv BUILD=$(ECO2_DIR) SYNTH_DIR=$(ECO2_SYNTH_DIR) EQUIV_NETLIST=$(ECO2_PNR_DIR)/che.v \
+	    EQUIV_VIA=$(ECO2_SYNTH_DIR)/che.v RTL='$(ECO2_RTL)'
