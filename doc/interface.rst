@@ -137,32 +137,32 @@ cycles before the next header.
 Registers
 ---------
 
-=======  ================  ======  =======  ================================================
-addr     name              access  reset    content
-=======  ================  ======  =======  ================================================
-0x00     ``CTRL``          rw      0        bit 0 enable
-0x01     ``ATOM_COUNT``    rw      12       bits 3:0 atom count (shadow), bits 15:4 ignored
-0x02     ``THRESH_LO``     rw      0        threshold bits 15:0 (shadow)
-0x03     ``THRESH_HI``     rw      0        threshold bits 31:16 (shadow)
-0x04     ``COMMIT``        w               writing 1 commits the shadow count and threshold
-0x05     ``ERROR``         rw1c    0        sticky: bit 0 count refused, bit 1 packet dropped,
-                                            bit 2 kernel write refused
-0x10     ``STATUS``        r                bit 0 core in reset, bit 1 core busy, bits 3:2
-                                            stop reason of the last grid, bits 7:4 atoms of
-                                            the last grid, bit 8 committed set not yet taken
-                                            by the core
-0x11     ``FRAMES_DROPPED``  r              dropped grids and discarded runs, saturating
-0x12     ``GRIDS_DONE``    r                grids whose last record has left, wrapping
-0x13     ``BANK_CONFLICTS``  r              access groups with two words in one bank,
-                                            saturating
-0x14     ``GRID_CYCLES_LO``  r              bits 15:0 of the last grid's cycle count
-0x15     ``GRID_CYCLES_HI``  r              bits 31:16
-0x16     ``ISSUE_CYCLES_LO`` r              read-issue cycles of the last grid
-0x17     ``ISSUE_CYCLES_HI`` r
-0x18     ``LANE_POINTS_LO``  r              points moved per lane in the last grid
-0x19     ``LANE_POINTS_HI``  r
-0x1a     ``LANES``         r                lane count
-=======  ================  ======  =======  ================================================
+=======  ====================  ======  =======  ================================================
+addr     name                  access  reset    content
+=======  ====================  ======  =======  ================================================
+0x00     ``CTRL``              rw      0        bit 0 enable
+0x01     ``ATOM_COUNT``        rw      12       bits 3:0 atom count (shadow), bits 15:4 ignored
+0x02     ``THRESH_LO``         rw      0        threshold bits 15:0 (shadow)
+0x03     ``THRESH_HI``         rw      0        threshold bits 31:16 (shadow)
+0x04     ``COMMIT``            w                writing 1 commits the shadow count and threshold
+0x05     ``ERROR``             rw1c    0        sticky: bit 0 count refused, bit 1 packet dropped,
+                                                bit 2 kernel write refused
+0x10     ``STATUS``            r                bit 0 core in reset, bit 1 core busy, bits 3:2
+                                                stop reason of the last grid, bits 7:4 atoms of
+                                                the last grid, bit 8 committed set not yet taken
+                                                by the core
+0x11     ``FRAMES_DROPPED``    r                dropped grids and discarded runs, saturating
+0x12     ``GRIDS_DONE``        r                grids whose last record has left, wrapping
+0x13     ``BANK_CONFLICTS``    r                access groups with two words in one bank,
+                                                saturating
+0x14     ``GRID_CYCLES_LO``    r                bits 15:0 of the last grid's cycle count
+0x15     ``GRID_CYCLES_HI``    r                bits 31:16
+0x16     ``ISSUE_CYCLES_LO``   r                read-issue cycles of the last grid
+0x17     ``ISSUE_CYCLES_HI``   r
+0x18     ``LANE_POINTS_LO``    r                points moved per lane in the last grid
+0x19     ``LANE_POINTS_HI``    r
+0x1a     ``LANES``             r                lane count
+=======  ====================  ======  =======  ================================================
 
 Stop reasons are 0 count, 1 threshold, 2 duplicate and 3 pivot. The count and
 threshold are written to a shadow and take effect together when ``COMMIT`` is
@@ -234,7 +234,19 @@ reset           effect
                 core never copies a word that is changing.
 ==============  ==========================================================
 
-Each reset must be held low for at least 20 ns, which is four ``ring_clk``
-cycles and covers two synchronizer stages of the other domain. The two resets
-may overlap in any way. Hold ``scan_mode`` and ``scan_en`` low in normal
+Hold ``ring_rst_n`` low for at least 20 ns, which is four ``ring_clk``
+cycles and covers two synchronizer stages of the core. The two resets may
+overlap in any way. Hold ``scan_mode`` and ``scan_en`` low in normal
 operation.
+
+``core_rst_n`` has no minimum width in release 1.4 (layout l8 with ECO 2).
+Any low pulse that the core's first synchronizer stage samples at one
+``core_clk`` edge is a full core reset. The synchronizer then holds the core
+in reset for at least eight ``core_clk`` cycles (5.44 ns), which is longer
+than a ``ring_clk`` period plus the set-up, hold and clock uncertainty of the
+ring's synchronizer (5.36 ns), so the ring always sees the reset and sends
+its committed set again. A pulse of eight cycles or more leaves reset at the
+third edge after the pin rises, as before. A pulse that falls between two
+edges is not sampled and has no effect. Release 1.3 (layout l8 alone) needs
+20 ns on ``core_rst_n`` as well, because a shorter core reset can be missed
+by the ring and leave the next grid unstarted.
