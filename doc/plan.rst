@@ -133,7 +133,7 @@ the peak's P0 and the neighbours' P- and P+:
   the multipliers are 225:1, 169:9, 121:25 and 81:49
 * offset = side * count, from -4 to +4
 
-This is the neighbour ratio |Xn| / (|X0| + |Xn|) of a Dirichlet kernel,
+This is the neighbour ratio ``|Xn| / (|X0| + |Xn|)`` of a Dirichlet kernel,
 quantized to eighths without a square root or a division. A position is a
 count of eighths modulo 8N (256 for angle, 512 for delay). Its canonical form
 is an index i = ((p + 4) >> 3) mod N and an offset o = ((p + 4) mod 8) - 4,
@@ -364,13 +364,22 @@ registers behind a closed gate still take their synchronous reset. A reset of
 ring register for at least three ring edges, which covers the two
 synchronizer stages of the other domain and one handshake step.
 
+In release 1.4 (ECO 2) the core's synchronizer also holds both copies low for
+at least eight core cycles after any pulse that its second stage takes, with
+a thermometer of seven flops behind that stage. Eight cycles (5.44 ns) cover
+a ring period and the set-up, hold and uncertainty of the ring's
+synchronizer, so a core reset of any width reaches the ring. The ring's
+synchronizer is unchanged.
+
 Scan and modes
 --------------
 
 The design is full scan with mux-D scan flops, stitched by location after
 global placement: 15 chains on ``core_clk`` and one on ``ring_clk``, so that no
 chain crosses a domain. The reset synchronizers' flops stay out of the chains, so that no chain
-passes through a synchronizer. In mode ``shift`` both clock pins
+passes through a synchronizer. The thermometer flops of
+ECO 2 follow the second stage, so they are ordinary core registers and are on
+the chains. In mode ``shift`` both clock pins
 run at 200 MHz and ``scan_en`` and ``scan_mode`` are held at 1 by case
 analysis. In mode ``func`` both are held at 0. ``scan_mode`` also bypasses the
 reset synchronizers. The flow's own constraints leave ``scan_en`` free, so

@@ -219,3 +219,13 @@ otherwise. A dash marks a figure that the run did not produce.
      - 79,798 (synthesis), 814 spare cells in layout
      - 14,623 (sign-off)
      - ``signoff_release_1_3.txt``, ``l8_power_recovery.rst``
+   * - l8 with ECO 2, release 1.4 candidate
+     - metal-only ECO stage on l8's routed database (three attempts), finish, GDS, views, own checks, whole sign-off of ``che_eco2`` in the working build
+     - +18.7 (sign-off)
+     - 0
+     - +5.8 (sign-off, FF)
+     - as l8, 50 nets rerouted by the ECO
+     - 0 (router and sign-off DRC)
+     - 79,798 (synthesis), 23 of the 814 spare cells rewired
+     - 14,623 (sign-off)
+     - ``eco2_reset_stretch.rst``, ``signoff_eco2.txt``

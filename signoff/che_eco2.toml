@@ -19,7 +19,8 @@ start = "build/che/pnr/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 
 # ECO 2 size, bounded from the patch before the run (ECO 2 run record): no cell added, removed, moved or
-# resized, and no more nets rerouted than the spare map touches, with room for the router's repairs
+# resized, and at most 64 nets rerouted, the 50 whose pins the spare map changes and a quarter more for the
+# router's repairs of neighbouring wires
 [[goal]]
 figure = "cells_added"
 max = 0
