@@ -229,3 +229,13 @@ otherwise. A dash marks a figure that the run did not produce.
      - 79,798 (synthesis), 23 of the 814 spare cells rewired
      - 14,623 (sign-off)
      - ``eco2_reset_stretch.rst``, ``signoff_eco2.txt``
+   * - l8 with ECO 2, release 1.4
+     - rebuilt from a clean clone of b9fa911 (l8 and ECO 2 DEFs byte for byte as the working build and CI), views, own checks, sign-off with the release bars: SIGNOFF PASS for ``che`` (30 passed) and ``che_eco2`` (31 passed, faults and record among them)
+     - +18.7 (sign-off)
+     - 0
+     - +5.8 (sign-off, shift FF)
+     - as l8, 51 nets rerouted by the ECO (sign-off)
+     - 0 (router and sign-off DRC)
+     - 79,798 (synthesis), 23 of the 814 spare cells rewired
+     - 14,623 (sign-off)
+     - ``signoff_release_1_4.txt``, ``eco2_reset_stretch.rst``
