@@ -48,7 +48,11 @@ module che #(
   logic core_port_rst_n;
   logic ring_port_rst_n;
 
-  che_reset_sync u_core_rst_sync (
+  // The core's reset lasts at least eight core cycles (5.44 ns), more than a ring_clk period and the
+  // set-up and hold of the ring's synchronizer, so that the ring takes every core reset.
+  che_reset_sync #(
+    .HOLD_CYCLES(8)
+  ) u_core_rst_sync (
     .clk(core_clk),
     .rst_n_in(core_rst_n),
     .scan_mode(scan_mode),
