@@ -51,8 +51,9 @@ link_design
 
 # Read the constraints
 # An SDC of "-" times one unit alone. Its clock ports get their periods and its other ports a fifth of one.
+set unit_period [expr {[info exists ::env(UNIT_PERIOD_PS)] ? $::env(UNIT_PERIOD_PS) : 680}]
 if {$sdc eq "-"} {
-    foreach {port period} {core_clk 680 ring_clk 5000 clk 680 clk_i 680} {
+    foreach {port period} [list core_clk $unit_period ring_clk 5000 clk $unit_period clk_i $unit_period] {
         if {[llength [get_ports -quiet $port]]} {
             create_clock -name $port -period $period [get_ports $port]
         }
@@ -68,7 +69,7 @@ if {$sdc eq "-"} {
 # Synthesize
 set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
 if {$sdc eq "-"} {
-    synthesize -period 680 -stages $out_dir/stages
+    synthesize -period $unit_period -stages $out_dir/stages
 } else {
     synthesize -effort high -stages $out_dir/stages
 }

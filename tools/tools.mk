@@ -48,10 +48,13 @@ $(SYNTH_DIR)/che.v: $(STAMP_DIR)/synth
 	    2>&1 | tee $(SYNTH_DIR)/synth.log
 	test -s $@
 
-# One unit alone, at 680 ps with ports at a fifth of the period
+# One unit alone, at UNIT_PERIOD_PS (the 1.6 GHz grade's 625 by default) with ports at a fifth of the period
+UNIT_PERIOD_PS ?= 625
+
 unit-%:
 	mkdir -p $(BUILD)/units/$*
-	SYNTH_THREADS=4 gatesyn tools/synth.tcl $* $(BUILD)/units/$* - $(RTL) 2>&1 | tee $(BUILD)/units/$*/synth.log
+	UNIT_PERIOD_PS=$(UNIT_PERIOD_PS) SYNTH_THREADS=4 gatesyn tools/synth.tcl $* $(BUILD)/units/$* - $(RTL) \
+	    2>&1 | tee $(BUILD)/units/$*/synth.log
 
 # Equivalence of the routed netlist, flat, against the RTL. The scan outputs leave both designs, since the
 # RTL ties them low, and scan_en and scan_mode are held at 0.
@@ -142,7 +145,9 @@ xprop:
 	poppy sim -f $(BUILD)/xprop/files.f --top che_xprop_tb --seed $(SIM_SEED) 2>&1 | tee $(BUILD)/xprop/run.log
 	grep -q '^XPROP PASS' $(BUILD)/xprop/run.log
 
-# Bench runs, one for each plusargs entry of design.json
+# Bench runs, one for each plusargs entry of design.json, at SIM_PERIOD_NS. The 1.6 GHz grade runs at
+# 0.624 ns, so that its core clock drifts against ring_clk's 5 ns.
+SIM_PERIOD_NS ?= 0.68
 BENCH_FIELD = python3 -c 'import json, sys; value = json.load(open("design.json"))["bench"][sys.argv[1]]; \
     print(value if isinstance(value, str) else sys.argv[2].join(value))'
 
@@ -150,7 +155,7 @@ sim:
 	$(BENCH_FIELD) plusargs '\n' | while read -r args; do \
 	    echo "sim: $$args"; \
 	    poppy sim -f tb/che_tb.f --top $$($(BENCH_FIELD) top ' ') \
-	        --seed $(SIM_SEED) --threads $(SIM_THREADS) $$args +period_ns=0.68 || exit 1; \
+	        --seed $(SIM_SEED) --threads $(SIM_THREADS) $$args +period_ns=$(SIM_PERIOD_NS) || exit 1; \
 	done
 
 # Row factor request spacing in every bench run, with the monitor bound into the sequencer
