@@ -8,10 +8,19 @@ if {[info exists ::che_sdc_mode]} {
     set che_mode func
 }
 
+# The core period of func mode is the speed grade's: 625 ps (1.6 GHz) unless CORE_PERIOD_PS, a Tcl or
+# environment variable, gives another, such as 680 for the 1.47 GHz grade. Shift mode runs at the ring's 5 ns.
+if {[info exists ::CORE_PERIOD_PS]} {
+    set grade_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set grade_period $::env(CORE_PERIOD_PS)
+} else {
+    set grade_period 625
+}
 if {$che_mode eq "shift"} {
     set core_period 5000
 } else {
-    set core_period 680
+    set core_period $grade_period
 }
 set ring_period 5000
 
@@ -76,7 +85,8 @@ if {$che_mode eq "shift"} {
     set pilot_budget 270
     set atom_budget 340
     set ring_budget 2200
-    set core_scan_budget [expr {$core_period / 2}]
+    # The specification gives the scan ports 340 ps in func mode, whatever the core period.
+    set core_scan_budget 340
 }
 set ring_scan_budget [expr {$che_mode eq "shift" ? 2200 : 340}]
 

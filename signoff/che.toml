@@ -10,9 +10,11 @@ synth = "build/che/synth/che.v"
 def = "$layout/8_final.def"
 gds = "$layout/che.gds"
 
+# The func constraints take the grade's core period from CORE_PERIOD_PS
 [[mode]]
 name = "func"
 sdc = ["constraints/che_func.sdc"]
+vars = { CORE_PERIOD_PS = "680" }
 
 [[mode]]
 name = "shift"
@@ -133,15 +135,17 @@ says = "PIN CHECK FAIL"
 needs = ["build/che/pnr/che.lef"]
 release = true
 
-# Release 1.3 power recovery: 10% below release 1.2's 137.54 mW on the sign-off workload, with no leakage
-# bought for it, and a setup guard at SS for the SRAMs' typical-only timing
+# Release 2.0 goals at the 1.47 GHz grade, on layout l9 and the workload run at 680 ps: release 1.3's
+# power bound (10% below release 1.2's 137.54 mW), the leakage that SLVT at the specification's 25% cap gives
+# (2.248 mW, from l8's measured 1.98 mW and the typical Liberty views; l9 speed grade record), and a setup guard
+# at SS for the SRAMs' typical-only timing
 [[goal]]
 figure = "power_mw"
 max = 123.7
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 2.07
+max = 2.25
 
 [[goal]]
 figure = "setup_slack_ns"
