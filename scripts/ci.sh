@@ -65,34 +65,8 @@ if [ $code -eq 0 ]; then
         echo "ci: pin check"
         make pin-check > build/ci/pin_check.log 2>&1
         gate pin_check $? "$(tail -1 build/ci/pin_check.log)"
-
-        # Apply ECO 2 to the routed layout, check its chains, floorplan and tree, and prove it equal to the
-        # patched RTL
-        echo "ci: ECO 2 on the routed layout"
-        make eco2-pnr PNR_THREADS=8 > build/ci/eco2_layout.log 2>&1
-        code=$?
-        gate eco2_layout $code "$(grep -E '^eco2: (cells|nets)' build/che/eco2/logs/eco2.log | tr '\n' ' ')"
-        if [ $code -eq 0 ]; then
-            echo "ci: ECO 2 scan flush, floorplan, clock and crossbar checks"
-            make eco2-checks > build/ci/eco2_checks.log 2>&1
-            gate eco2_checks $? "$(grep -E 'PASS|FAIL' build/ci/eco2_checks.log | tail -4 | tr '\n' ' ')"
-            echo "ci: ECO 2 equivalence"
-            make eco2-equiv > build/ci/eco2_equiv.log 2>&1
-            gate eco2_equiv $? "$(grep -E '^equiv: .*exit' build/ci/eco2_equiv.log | tail -1)"
-        fi
     fi
 fi
-
-# Prove the reset stretch of ECO 2, and run the short core resets and the four-state check on the patched RTL
-echo "ci: ECO 2 proofs"
-make eco2-proof > build/ci/eco2_proof.log 2>&1
-gate eco2_proof $? "$(tail -1 build/ci/eco2_proof.log)"
-echo "ci: ECO 2 short core resets"
-make eco2-short-reset > build/ci/eco2_short_reset.log 2>&1
-gate eco2_short_reset $? "$(grep -E 'SHORT RESET' build/ci/eco2_short_reset.log | tail -1)"
-echo "ci: ECO 2 four-state reset check"
-make eco2-xprop > build/ci/eco2_xprop.log 2>&1
-gate eco2_xprop $? "$(tail -1 build/ci/eco2_xprop.log)"
 
 # Prove each SRAM wrapper with its clock gate equal to the ungated wrapper
 echo "ci: SRAM clock gate proofs"

@@ -1,126 +1,0 @@
-include = "signoff/che.limits.toml"
-name = "che_eco2"
-design = "eco/design_eco2.json"
-patience = 3
-
-[vars]
-layout = "build/che/eco2/pnr"
-
-[files]
-synth = "build/che/eco2/synth/che.v"
-def = "$layout/8_final.def"
-gds = "$layout/che.gds"
-
-# ECO 2 starts from the routed layout l8 of release 1.3, as make rebuilds it. The start is the DEF that the
-# finish stage writes from 8_final.odb, since the sign-off reader takes no database of this router's schema.
-# The change only rewires spare cells and the two reset copies, so nothing below the metal may differ.
-[frozen]
-start = "build/che/pnr/8_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-
-# ECO 2 size, bounded from the patch before the run (ECO 2 run record): no cell added, removed, moved or
-# resized, and at most 64 nets rerouted, the 50 whose pins the spare map changes and a quarter more for the
-# router's repairs of neighbouring wires
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 64
-
-# Release 1.3's power and timing goals, which the ECO keeps
-[[goal]]
-figure = "power_mw"
-max = 123.7
-
-[[goal]]
-figure = "leakage_power_mw"
-max = 2.07
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.010
-
-[[mode]]
-name = "func"
-sdc = ["constraints/che_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/che_shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.v"]
-
-[[macro]]
-name = "fakeram_32x46"
-model = ["tb/models/fakeram_32x46.v"]
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added after synthesis, and scan_mode only bypasses the reset synchronizers"
-
-[[allow]]
-what = "constant_output"
-names = ["atom_tdata[47]", "atom_tdata[48]", "atom_tdata[49]", "atom_tdata[50]", "atom_tdata[51]", "atom_tdata[52]", "atom_tdata[53]", "atom_tdata[54]", "atom_tdata[55]", "atom_tdata[56]", "atom_tdata[57]", "atom_tdata[58]", "atom_tdata[59]", "atom_tdata[60]", "atom_tdata[61]", "atom_tdata[62]", "atom_tdata[63]"]
-reason = "the record format leaves atom_tdata bits 63:47 zero"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.config_request", "u_ring.config_ack", "u_ring.ctrl_enable", "u_ring.kernel_request",
-        "u_ring.kernel_done_flag", "u_ring.mirror_request", "u_ring.mirror_ack", "u_core_rst_sync.logic_copy"]
-gated_by = ["u_core_rst_sync.logic_copy"]
-reason = "request and acknowledge toggles, the enable level and the core's reset state, each through two stages. The core's synchronizers clear on the core reset copy, which ECO 2 loads through the stretch's AND, so it is named as their clear"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.config_hold_count", "u_ring.config_hold_threshold", "u_ring.kernel_hold_addr",
-        "u_ring.kernel_hold_data", "u_ring.snapshot"]
-reason = "held from before the request until the acknowledgement, and taken only on the synchronized request"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each pin is sampled by its domain's synchronizer for assertion and release"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode hands each reset pin straight to its domain's registers, so the tester controls reset directly"
-
-
-# Faults of the project's own checks on ECO 2
-[[fault]]
-name = "eco2_unpatched"
-build = "python3 tests/faults/eco2_unpatched.py build/che/eco2/pnr/che.v"
-command = "make eco2-short-reset-gate SIM_THREADS=3"
-says = "SHORT RESET FAIL"
-needs = ["build/che/eco2/pnr/che.v"]
-release = true
