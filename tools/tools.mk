@@ -170,3 +170,20 @@ SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 scan-flush:
 	SCAN_SIM='poppy sim -f {files} --top {top} --seed $(SIM_SEED) --threads $(SIM_THREADS)' \
 	    python3 tests/scan/scan_flush.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(BUILD)/scan_flush
+
+# Failing setup endpoints of a saved stage, one line each, grouped into classes by unit and register
+CLASS_STAGE ?= 5_cts
+CLASS_PARASITICS ?= placement
+CLASS_SLACK ?= 0
+CLASS_NAME ?= $(CLASS_STAGE)_$(CLASS_PARASITICS)
+
+.PHONY: endpoint-classes
+endpoint-classes:
+	mkdir -p $(LOG_DIR)
+	CLASS_STAGE=$(CLASS_STAGE) CLASS_PARASITICS=$(CLASS_PARASITICS) CLASS_SLACK=$(CLASS_SLACK) \
+	    CLASS_OUT=$(BUILD)/classes_$(CLASS_NAME).tsv $(LAYOUT) -log $(LOG_DIR)/classes_$(CLASS_NAME).log \
+	    flow/endpoint_classes.tcl
+	python3 scripts/endpoint_classes.py $(BUILD)/classes_$(CLASS_NAME).tsv \
+	    --title "Setup endpoints of $(CLASS_STAGE) ($(CLASS_PARASITICS)) below $(CLASS_SLACK) ps" \
+	    > $(BUILD)/classes_$(CLASS_NAME).rst
+	cat $(BUILD)/classes_$(CLASS_NAME).rst
