@@ -7,11 +7,15 @@ SHORT_RESET_OUT ?= $(BUILD)/short_reset
 SHORT_RESET_FLAGS ?=
 SHORT_RESET_TIMEOUT ?= 1800
 
+# Core period of the bench in ps. The 1.6 GHz grade runs at 624, which drifts against ring_clk's 5 ns where
+# 625 would divide it.
+SHORT_RESET_PERIOD_PS ?= 624
+
 .PHONY: short-reset
 
 # The RTL by default, the netlist when one is given (add --quick for it in SHORT_RESET_FLAGS)
 short-reset:
 	SHORT_RESET_SIM='poppy sim -f {files} --top {top} --seed $(SIM_SEED) --threads $(SIM_THREADS) {args}' \
 	    python3 tests/reset/short_reset.py --out $(SHORT_RESET_OUT) --seed $(SIM_SEED) \
-	    --timeout $(SHORT_RESET_TIMEOUT) $(SHORT_RESET_FLAGS) \
+	    --timeout $(SHORT_RESET_TIMEOUT) --period-ps $(SHORT_RESET_PERIOD_PS) $(SHORT_RESET_FLAGS) \
 	    $(if $(SHORT_RESET_NETLIST),--netlist $(SHORT_RESET_NETLIST),$(SHORT_RESET_RTL))
