@@ -10,6 +10,7 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_1600_FLAGS ?= $(SIGNOFF_FLAGS)
 
+.PHONY: reset-proof short-reset-grades
 .PHONY: all test ci model-check bench-check mutant-proof early gds picture views views-check pin-check sram-gate-proof power-breakdown signoff clean
 
 all: gds
@@ -69,6 +70,18 @@ PIN_LEF ?= $(PNR_DIR)/che.lef
 pin-check:
 	python3 tests/views/pin_check.py $(PIN_LEF)
 
+# Core reset stretch: the width that the ring needs at both grades against HOLD_CYCLES, and the proofs of the
+# synchronizer against release 1.3's
+reset-proof:
+	python3 eco/proofs/reset_width.py
+	python3 eco/proofs/prove_reset_stretch.py --out $(BUILD)/reset_stretch_proof
+
+# Short core resets at both grades, and at 624 ps, which drifts against ring_clk
+short-reset-grades:
+	for period in 624 625 680; do \
+	    $(MAKE) short-reset SHORT_RESET_PERIOD_PS=$$period SHORT_RESET_OUT=$(BUILD)/short_reset_$$period || exit 1; \
+	done
+
 # Two-copy proofs that each SRAM wrapper with its clock gate equals the ungated wrapper of release 1.2
 sram-gate-proof:
 	python3 tests/power/prove_sram_gate.py --out $(BUILD)/sram_gate_proof
@@ -83,7 +96,8 @@ power-breakdown:
 # of the one layout at both speed grades. The second configuration runs whatever the first one's verdict.
 signoff: clean
 	$(MAKE) gds views
-	$(MAKE) model-check xprop mutant-proof sram-gate-proof scan-flush layout-checks equiv views-check
+	$(MAKE) model-check xprop mutant-proof sram-gate-proof reset-proof short-reset-grades scan-flush layout-checks \
+	    equiv views-check
 	python3 tests/flow/slvt_share.py $(PNR_DIR)/8_final.def
 	status=0; \
 	$(SIGNOFF_1600) -j $(SIGNOFF_CORES) $(SIGNOFF_1600_FLAGS) || status=1; \

@@ -1,128 +1,59 @@
+ECOs
+====
+
 ECO 2
-=====
-
-ECO 2 makes a core reset of any width a full core reset. In release 1.3 the
-core's reset synchronizer loads both reset copies straight from its second
-stage, so a pulse on ``core_rst_n`` that the stages take for one
-``core_clk`` edge resets the core for one cycle (680 ps). The ring learns of
-a core reset through ``u_ring.u_core_alive_sync``, a two-stage synchronizer
-on ``ring_clk`` (5 ns), and a pulse that short falls between two of its
-edges. The core then clears its half of the configuration handshake while
-the ring neither clears its mirror nor marks its committed set for sending
-again, so the core waits for a set that never comes and the next grid does
-not start. The short-reset test (``tests/reset``) shows this for every width
-from 1 to 7 core cycles on release 1.3.
-
-The patch (``eco2.patch``) adds a parameter ``HOLD_CYCLES`` to
-``che_reset_sync``. A pulse starts where the second stage falls while the
-copies are high, and loads a thermometer of ``HOLD_CYCLES - 1`` flops that
-drains one cycle at a time. Both copies stay low while the thermometer's
-last bit is set. ``che`` sets ``HOLD_CYCLES`` to 8 for the core and leaves
-the ring's synchronizer at 1, so every new register is on ``core_clk``.
-Eight cycles (5.44 ns) cover a ``ring_clk`` period plus the set-up and hold
-of the ring's synchronizer flop and the clocks' uncertainty, 5.36 ns at the
-worst Liberty values (``proofs/reset_width.py``).
-
-Release 1.3's RTL stays in ``rtl/`` and make still rebuilds layout l8 from
-it byte for byte. Make applies the patch to a copy in ``build/che/eco2/src``
-and builds ECO 2 as a metal-only change on l8's routed database, which no
-cell is added to, taken from, moved in or resized in.
-
-Files
 -----
 
-=====================  =========================================================
-file                   content
-=====================  =========================================================
-``eco2.patch``         the stretch in ``che_reset_sync`` and its parameter in
-                       ``che``
-``design_eco2.json``   the design file of ``signoff/che_eco2.toml``, which
-                       lists the patched copy
-``proofs/``            two-copy proofs of the patched synchronizer against
-                       release 1.3's, and the width derivation
-``eco1.patch``         ECO 1 of release 1.2, kept as a record
-=====================  =========================================================
+ECO 2 made a core reset of any width a full core reset. In release 1.3 the
+core's reset synchronizer loaded both reset copies straight from its second
+stage, so a pulse on ``core_rst_n`` that the stages took for one
+``core_clk`` edge reset the core for one cycle. The ring learns of a core
+reset through ``u_ring.u_core_alive_sync``, a two-stage synchronizer on
+``ring_clk`` (5 ns), and a pulse that short can fall between two of its
+edges. The core then cleared its half of the configuration handshake while
+the ring neither cleared its mirror nor marked its committed set for sending
+again, so the core waited for a set that never came.
 
-Targets
--------
+The patch (``eco2.patch``) added the parameter ``HOLD_CYCLES`` to
+``che_reset_sync``: a pulse loads a thermometer of ``HOLD_CYCLES - 1``
+flops, and both copies stay low while its last bit is set. Release 1.4 set
+it to 8 and built the change as a metal-only ECO on layout l8's routed
+database, with spare cells.
 
-==========================  ======================================================
-target                      result
-==========================  ======================================================
-``eco2-src``                the patched copy
-``eco2-synth``              its netlist, which sign-off's equivalence compares
-``eco2-pnr``                ``build/che/eco2/pnr``: the ECO stage
-                            (``flow/eco2.tcl``) on l8's routed database, then
-                            the finish stage
-``eco2-gds``                the ECO's GDS
-``eco2-proof``              the reset stretch proofs, 12 jobs in a few seconds
-``eco2-xprop``              four-state reset check on the patched copy
-``eco2-short-reset``        short core resets on the patched copy
-``eco2-short-reset-gate``   short core resets on the routed ECO netlist, a shorter
-                            draw
-``eco2-checks``             scan flush, floorplan, clock and crossbar checks on
-                            the ECO
-``eco2-equiv``              flat proof of the ECO's routed netlist against the
-                            patched copy
-==========================  ======================================================
+Since RTL 2.0 the patch is part of ``rtl/``. Applied to the RTL of release
+1.4 (commit 4ef51ad), it gives files that are byte for byte those of the
+fold commit 22c762d, and a netlist synthesized from them was proved equal to
+the patched copy, flat. RTL 2.0 then sets ``HOLD_CYCLES`` to the count that
+the 625 ps grade needs (``proofs/``, and the speed grade run record). Layout
+l9 is built from that RTL in the normal flow, so the ECO stage, its spare
+map and ``signoff/che_eco2.toml`` are no longer in this tree.
 
-``make signoff`` runs all of them after sign-off of ``che`` and then
-``signoff run signoff/che_eco2.toml``.
+``proofs/`` holds the proofs of the stretch against release 1.3's
+synchronizer and the width derivation, and ``eco2.patch`` stays as the record
+of the change.
 
-The ECO stage
--------------
+Building release 1.4
+~~~~~~~~~~~~~~~~~~~~
 
-``flow/eco2.tcl`` reads l8's routed database with its parasitics, clears
-dont_touch on each spare that it uses, rewires the spares and the two reset
-copies' D pins, and checks that no cell was added, removed, moved or resized.
-It then removes the wires of every net whose pins changed, routes those nets
-again (global route in incremental mode, then the detailed router) and saves
-the stage. The map from RTL signal to spare is a table in the script:
-
-========  =========  ======================================  ==================================
-island    cell       RTL signal                              inputs
-========  =========  ======================================  ==================================
-4_7       ``nor2``   ``g_hold.start``                        second stage, inverted logic copy
-4_7       ``ao22``   inverse of ``g_hold.start``             the same two nets, each pair
-3_7       ``flop``   ``g_hold.hold[6]``                      ``start``
-3_6 to    ``nand2``  next state of ``hold[5]`` to            inverse of ``start``, the stage
-3_1                  ``hold[0]``                             before
-3_6 to    ``flop``   ``g_hold.hold[5]`` to ``hold[0]``       its island's ``nand2``
-3_1
-3_7       ``ao22``   next state of ``logic_copy``            second stage, inverted ``hold[0]``
-4_1       ``ao22``   next state of ``port_copy``             second stage, inverted ``hold[0]``
-3_7 to    ``buf``    scan input of each used flop            the chain link's net
-3_1
-========  =========  ======================================  ==================================
-
-The thermometer runs down spare column 3, beside the line from the logic copy
-(row 7) to the port copy (row 1), and each gate sits in the island nearest
-to the cells it joins. The inverse of ``start`` drives the whole column, so it
-comes from an AO22 on the start gate's own inputs rather than from an
-inverter behind it, one stage less on the slowest new path.
-
-Each used flop goes into the nearest link of a ``core_clk`` chain: its scan
-input takes the link's net, its output drives the next flop's scan input,
-and its scan enable joins the scan enable net of the nearest chain flop. The
-island's ``buf`` sits in front of each spare's scan input, because the spare
-flops' clock arrives up to 35 ps after their neighbours' and the bare link
-missed hold at FF by up to 6 ps in the first trial. The stage writes
-``scan_chains.txt`` with the spares in place, ``spare_cells.txt`` with the
-used cells marked, ``eco2_changes.rpt`` (spares, links, rewired cells and
-nets) and ``eco2_paths.rpt`` (the new paths at both corners).
-
-Release 1.3 as signed off
--------------------------
-
-Release 1.3 is layout l8 built from ``rtl/``. Every commit of this line still
-builds it, and ``make signoff`` signs it off as ``che`` before ECO 2. To build
-exactly the release 1.3 commit, check it out beside the locked limits and
-run the same command as for any release:
+Release 1.4 is layout l8 with ECO 2, signed off as ``che`` and ``che_eco2``.
+To build it again, clone the repository into its own folder beside the
+locked limits, check out its commit, copy the current lock into it and run
+the release command:
 
 .. code-block:: sh
 
-   git checkout ee5d948
+   git checkout 4ef51ad
+   rsync -rl --exclude pending LOCK/ .
    make signoff SIGNOFF_FLAGS=--release
+
+``LOCK`` stands for the folder of locked limits that the sign-off command
+compares against. The copy adds ``signoff/che_1600.limits.toml``, which
+release 1.4 does not read, and ``signoff lock`` passes in such a checkout.
+The run builds l8, signs off ``che``, applies ECO 2 and signs off
+``che_eco2``, in about 2 h 45 min on four cores.
+
+Release 1.3 is l8 alone, at commit ee5d948, built the same way. It needs a
+core reset of at least 20 ns.
 
 ECO 1
 -----

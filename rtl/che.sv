@@ -48,10 +48,10 @@ module che #(
   logic core_port_rst_n;
   logic ring_port_rst_n;
 
-  // The core's reset lasts at least eight core cycles (5.44 ns), more than a ring_clk period and the
-  // set-up and hold of the ring's synchronizer, so that the ring takes every core reset.
+  // Hold every core reset for at least nine core cycles (5.625 ns at 625 ps), more than a ring_clk period
+  // and the set-up and hold of the ring's synchronizer, so that the ring takes every core reset.
   che_reset_sync #(
-    .HOLD_CYCLES(8)
+    .HOLD_CYCLES(9)
   ) u_core_rst_sync (
     .clk(core_clk),
     .rst_n_in(core_rst_n),

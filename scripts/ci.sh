@@ -68,6 +68,14 @@ if [ $code -eq 0 ]; then
     fi
 fi
 
+# Prove the core reset stretch and its width at both grades, and run the short core resets
+echo "ci: reset stretch proofs"
+make reset-proof > build/ci/reset_proof.log 2>&1
+gate reset_proof $? "$(grep -E 'RESET (WIDTH|STRETCH PROOF)' build/ci/reset_proof.log | tr '\n' ' ')"
+echo "ci: short core resets"
+make short-reset-grades > build/ci/short_reset.log 2>&1
+gate short_reset $? "$(grep -E 'SHORT RESET' build/ci/short_reset.log | tr '\n' ' ')"
+
 # Prove each SRAM wrapper with its clock gate equal to the ungated wrapper
 echo "ci: SRAM clock gate proofs"
 make sram-gate-proof > build/ci/sram_gate_proof.log 2>&1

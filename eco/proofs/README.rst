@@ -4,15 +4,18 @@ Core reset stretch proofs
 In release 1.3 the reset synchronizer ``che_reset_sync`` loads its two reset
 copies straight from its second stage. ``logic_copy`` drives ``rst_n_out``
 and ``port_copy`` drives ``port_rst_n_out``. A pulse that the stages take for
-one ``core_clk`` cycle therefore gives a core reset of 680 ps. The ring domain
-samples the core reset through ``u_ring.u_core_alive_sync``, a two-stage
-synchronizer on ``ring_clk`` (5.0 ns), and can miss a pulse that short.
+one ``core_clk`` cycle therefore gives a core reset of one core period. The
+ring domain samples the core reset through ``u_ring.u_core_alive_sync``, a
+two-stage synchronizer on ``ring_clk`` (5.0 ns), and can miss a pulse that
+short.
 
-ECO 2 (``eco/eco2.patch``) adds the parameter ``HOLD_CYCLES`` and a hold
-register. Where the second stage falls while the copies are high, both copies
-go low and stay low for at least ``HOLD_CYCLES`` cycles. ``che`` sets
-``HOLD_CYCLES`` to 8 for ``u_core_rst_sync``. The ring's instance keeps the
-default of 1, which behaves as release 1.3.
+ECO 2 (``eco/eco2.patch``) added the parameter ``HOLD_CYCLES`` and a hold
+register, and the RTL in ``rtl/`` now contains them. Where the second stage
+falls while the copies are high, both copies go low and stay low for at least
+``HOLD_CYCLES`` cycles. Release 1.4 (680 ps) set ``HOLD_CYCLES`` to 8 for
+``u_core_rst_sync``. The 1.6 GHz grade (625 ps) needs 9, which ``che`` now
+sets, and 9 also covers 680 ps because the same layout runs at both periods.
+The ring's instance keeps the default of 1, which behaves as release 1.3.
 
 ``prove_reset_stretch.py`` proves two things by model checking. The patched
 unit gives the same outputs as the base unit for every reset that meets the
@@ -65,9 +68,9 @@ inputs.
 
 The other four jobs check the patched unit alone, with ``scan_mode`` tied
 low, ``rst_n_in`` free in every step and every register free at the start.
-``width`` counts the falls from edge 8 (``HOLD_CYCLES``) on. A hold register
+``width`` counts the falls from edge ``HOLD_CYCLES`` (9) on. A hold register
 that starts with ones can pull the copies low for fewer cycles in the first
-seven edges. In the chip these edges lie in the power-up reset, which holds
+eight edges. In the chip these edges lie in the power-up reset, which holds
 both copies low from edge 3, so such a pulse is followed at once by the whole
 power-up reset.
 
@@ -81,7 +84,10 @@ with the ring's own reset. A low pulse at its D pin is taken at some
 whole ``ring_clk`` period plus the flop's set-up and hold window and the
 clock uncertainties. ``reset_width.py`` adds an allowance for the pulse
 getting shorter on its way. It reads the periods and set-up uncertainties of
-mode func by evaluating ``constraints/che_func.sdc``, and the set-up and hold
+mode func by evaluating ``constraints/che_func.sdc`` once for each core
+period (625 and 680 ps), with the Tcl variable ``CORE_PERIOD_PS`` set to that
+period. It fails if the constraints give ``core_clk`` another period. The
+set-up and hold
 of D to the rising CLK from the LVT sequential Liberty at SS, TT and FF. To be
 safe it takes the largest value of every table of the pin, over every
 condition, slew and load and for rise and fall alike.
@@ -98,21 +104,33 @@ pulse distortion allowance          100.00
 W                                   5359.33
 ==================================  ==========
 
-N_req = ceil(W / 680 ps) = ceil(7.88) = 8 core cycles. ``HOLD_CYCLES`` = 8
-gives 5440 ps, 80.7 ps more than W.
+W does not depend on the core period, but the cycle count does:
+
+==========  ======================  =====  ===========================
+period      W / period              N_req  ``HOLD_CYCLES`` 9 gives
+==========  ======================  =====  ===========================
+625 ps      8.57                    9      5625 ps, 265.7 ps above W
+680 ps      7.88                    8      6120 ps, 760.7 ps above W
+==========  ======================  =====  ===========================
+
+The proofs use the larger count, N_req = 9. ``reset_width.py`` also reads
+``HOLD_CYCLES`` of ``u_core_rst_sync`` from ``rtl/che.sv`` and fails if it is
+below N_req.
 
 The falling and rising edges of a pulse take the same path but not the same
 delay. The allowance of 100 ps covers the rise and fall difference of the
 launching flop, the buffers and the AND gate, and the 5 % late and early
-derates on a path that the constraints bound at one core period (68 ps at
-680 ps). The ``core_clk`` uncertainty stands for the jitter between the two
-edges that launch the pulse. N_req stays 8 for an allowance of up to 180 ps.
+derates on a path that the constraints bound at one core period (62.5 ps at
+625 ps). The ``core_clk`` uncertainty stands for the jitter between the two
+edges that launch the pulse. At 625 ps, N_req stays 9 for an allowance of up
+to 365 ps.
 
 Reset pulses at the pin
 -----------------------
 
 The interface asks for a reset of at least 20 ns (Binnacle-CHE interface,
-section Resets), and 20 ns / 0.68 ns = 29.4. The first stage
+section Resets), which is 32.0 core periods at 625 ps and 29.4 at 680 ps.
+The first stage
 (``stage[0]``, a ``DFFHQNx1_ASAP7_75t_R`` in layout l8) samples low without
 doubt at every edge that comes at least its set-up time after the pin falls
 and at least its hold time before the pin rises. ``reset_width.py`` takes the
@@ -130,23 +148,25 @@ pulse distortion allowance          -100.00
 part sampled low without doubt      19755.10
 ==================================  ==========
 
-19755.10 ps is 29.05 core periods, so it contains at least 29 rising edges. An
+19755.10 ps is 31.61 core periods at 625 ps and 29.05 at 680 ps, so it
+contains at least 31 or 29 rising edges. The proofs take the fewer, 29. An
 edge that falls inside the window at either end of the pulse may go
 metastable. The proofs assume that the flop settles to 0 or 1 before the
 second stage samples it, so such an edge gives one more sample of either value
 next to the 29 certain lows. A high glitch between two pulses can be sampled
 only outside the certain lows of both. Every low run that the first stage
 takes therefore lasts 29 edges or more, and ``equal`` assumes exactly this of
-``rst_n_in`` as sampled. The count stays 29 for an allowance of up to 135 ps.
+``rst_n_in`` as sampled. At 680 ps the count stays 29 for an allowance of up to 135 ps.
 
 Running the proofs
 ------------------
 
-The patched copy is ``build/che/eco2/src/rtl/``. Make it and run the proofs
-from the project root::
+The patched unit is the one in ``rtl/``. The base unit is release 1.3's
+``che_reset_sync.sv``, which the script takes from commit ``ee5d948`` with
+``git show`` into ``<out>/base/``, so a fresh clone needs nothing built
+first. Run the proofs from the project root::
 
-    make eco2-src
-    python3 eco/proofs/prove_reset_stretch.py
+    python3 eco/proofs/prove_reset_stretch.py --out build/reset_stretch_proof
 
 The script needs Yosys with ``read_slang`` built in, yosys-smtbmc and Yices.
 It prints the width derivation, one ``PASS`` or ``FAIL`` line for each job,
@@ -158,27 +178,31 @@ solver. Two jobs run at once, each with at most two processes, and
 ``read_slang`` parses on one thread. The logs, models and counterexample
 traces go to ``build/reset_stretch_proof/<job>/``.
 
-==================  ============================================================
-option              use
-==================  ============================================================
-``--base DIR``      folder of the base RTL (``rtl`` by default)
-``--patched DIR``   folder of the patched RTL (``build/che/eco2/src/rtl`` by
-                    default)
-``--solver z3``     run the base case and induction with Z3 instead of Yices
-``--depth N``       base case and induction depth in steps (90 by default)
-``--only A,B``      run the named jobs only
-``--timeout S``     time-out in seconds for each tool call (300 by default)
-``--out DIR``       put the job folders in ``DIR``
-==================  ============================================================
+====================  ============================================================
+option                use
+====================  ============================================================
+``--base DIR``        folder of the base RTL, used instead of the commit
+``--base-commit C``   commit that gives the base unit (``ee5d948`` by default)
+``--patched DIR``     folder of the patched RTL (``rtl`` by default)
+``--periods P,Q``     core periods in ps for the widths (``625,680`` by
+                      default, ``680`` for a copy with release 1.4's count)
+``--solver z3``       run the base case and induction with Z3 instead of Yices
+``--depth N``         base case and induction depth in steps (90 by default)
+``--only A,B``        run the named jobs only
+``--timeout S``       time-out in seconds for each tool call (300 by default)
+``--out DIR``         put the job folders in ``DIR``
+====================  ============================================================
 
 You can also run the width derivation alone::
 
     python3 eco/proofs/reset_width.py
 
-It prints both tables and ends with ``RESET WIDTH PASS``, or with ``RESET
-WIDTH FAIL`` if a file is missing or a value cannot be read. ``--sdc``,
-``--lib-dir``, ``--distortion`` and ``--pulse`` change its inputs. The proof
-script always uses the defaults.
+It prints both tables at each period, N_req and the lows at each period, and
+ends with ``RESET WIDTH PASS``. It ends with ``RESET WIDTH FAIL`` if a file is
+missing, a value cannot be read, the constraints ignore ``CORE_PERIOD_PS`` or
+``HOLD_CYCLES`` is below N_req. ``--sdc``, ``--lib-dir``, ``--che``,
+``--periods``, ``--distortion`` and ``--pulse`` change its inputs. The proof
+script uses the defaults, except for ``--periods``.
 
 How the proofs are built
 ------------------------
@@ -193,7 +217,7 @@ fails unless its plain module header is found once. ``read_slang`` elaborates
 as it reads, so a parameter is set on the harness with ``-G`` and passed down
 to the unit. The written model must hold a hold register of
 ``HOLD_CYCLES`` - 1 bits in each patched unit (none for a value of 1) and
-none in the base unit.
+none in the base unit. ``HOLD_CYCLES`` is read by ``reset_width.py``.
 
 ``stretch_clock.v`` drives ``clk`` from a register that toggles at every
 model step. It needs the global clock, so it is read with ``read_verilog
@@ -205,11 +229,12 @@ with small saturating counters and read the unit's stage and copies by
 hierarchical reference.
 
 yosys-smtbmc runs a base case of 90 steps from the start state and then
-k-induction at depth 90. Without strengthening invariants, the induction
-succeeds from 22 steps for ``equal``, from 6 steps for ``equal_default``,
-from 29 steps for ``width`` and from 1 step for the other three. The depth of
-90 steps is set by the base case of ``equal_short_runs``, which needs 79 steps
-to pass the power-up reset and a short run after it.
+k-induction at depth 90. With ``HOLD_CYCLES`` 9, and without strengthening
+invariants, the induction succeeds from 24 steps for ``equal``, from 6 steps
+for ``equal_default``, from 33 steps for ``width`` and from 1 step for the
+other three. The depth of 90 steps is set by the base case of
+``equal_short_runs``, which needs 81 steps to pass the power-up reset and a
+short run after it.
 
 ==========================  ======================================================
 state                       at step 0
@@ -232,16 +257,16 @@ A control that fails elsewhere ends as an error.
 control                   change                                must fail at
 ========================  ====================================  =======================
 ``equal_short_runs``      low runs of ``HOLD_CYCLES`` - 1       ``equal_logic`` or
-                          (7) edges allowed                     ``equal_port``
+                          (8) edges allowed                     ``equal_port``
 ``equal_no_power_up``     no power-up reset                     ``equal_logic`` or
                                                                 ``equal_port``
 ``width_base``            base unit                             ``width_logic`` or
                                                                 ``width_port``
-``width_hold_short``      ``HOLD_CYCLES`` = N_req - 1 (7)       ``width_logic`` or
+``width_hold_short``      ``HOLD_CYCLES`` = N_req - 1 (8)       ``width_logic`` or
                                                                 ``width_port``
 ``copies_unstretched``    ``port_copy`` loaded from             ``copies_equal``
                           ``stage[1]`` without the stretch
-``width_early_window``    falls counted from edge 7             ``width_logic`` or
+``width_early_window``    falls counted from edge 8             ``width_logic`` or
                                                                 ``width_port``
 ========================  ====================================  =======================
 
@@ -254,54 +279,49 @@ the logic copy low. ``width_early_window`` shows that the window of
 Results
 -------
 
-Times are from one run with two jobs at once on the patched copy in
-``build/che/eco2/src/rtl/``. The first column is the default run with Yices
-(3 s in all), the second a run with ``--solver z3`` (39 s in all).
+Times are from one run with two jobs at once on ``rtl/`` with ``HOLD_CYCLES``
+9 and the base unit of ``ee5d948``. The first column is the default run with
+Yices (3 s in all), the second a run with ``--solver z3`` (39 s in all).
 
 ========================  ============================================  ========  ========
 job                       result                                        Yices     Z3
 ========================  ============================================  ========  ========
-``equal``                 proved                                        0.7 s     10.5 s
-``equal_default``         proved                                        0.5 s     4.4 s
-``capture``               proved                                        0.4 s     2.9 s
-``width``                 proved, ``HOLD_CYCLES`` 8 >= N_req 8          1.2 s     32.0 s
-``copies``                proved                                        0.5 s     3.2 s
-``select``                proved                                        0.4 s     1.6 s
-``equal_short_runs``      fails, both outputs differ in step 79         0.5 s     4.0 s
+``equal``                 proved                                        0.8 s     9.8 s
+``equal_default``         proved                                        0.5 s     3.1 s
+``capture``               proved                                        0.4 s     3.5 s
+``width``                 proved, ``HOLD_CYCLES`` 9 >= N_req 9          1.5 s     31.9 s
+``copies``                proved                                        0.7 s     2.7 s
+``select``                proved                                        0.5 s     1.8 s
+``equal_short_runs``      fails, both outputs differ in step 81         0.7 s     5.3 s
 ``equal_no_power_up``     fails, both outputs differ in step 5          0.2 s     0.2 s
-``width_base``            fails, both copies short in step 17           0.2 s     0.3 s
-``width_hold_short``      fails, both copies short in step 29           0.2 s     0.7 s
-``copies_unstretched``    fails, copies differ in step 1                0.1 s     0.2 s
-``width_early_window``    fails, both copies short in step 15           0.2 s     0.3 s
+``width_base``            fails, both copies short in step 19           0.2 s     0.3 s
+``width_hold_short``      fails, both copies short in step 33           0.2 s     1.1 s
+``copies_unstretched``    fails, copies differ in step 1                0.2 s     0.2 s
+``width_early_window``    fails, both copies short in step 17           0.2 s     0.4 s
 ========================  ============================================  ========  ========
 
 Almost all of the Z3 time is the base case. Its induction steps took 0.1 to
-0.4 s.
+0.7 s.
 
 Other runs
 ~~~~~~~~~~
 
 These runs were also made, each with the outcome given:
 
-* With ``--patched rtl`` the run stops before any job because the base
-  ``che.sv`` gives no ``HOLD_CYCLES``, and ends with ``RESET STRETCH PROOF
-  FAIL``.
-* In a patched copy whose ``che.sv`` sets ``HOLD_CYCLES`` to 7, ``width``
-  prints ``FAIL`` with both copies short in step 27, and the run ends with
-  ``RESET STRETCH PROOF FAIL`` (11 of 12 jobs as claimed).
-* With ``--only equal --solver z3 --depth 400 --timeout 3`` the base case
-  times out, its solver is killed and the job fails as undecided.
-* ``reset_width.py`` prints ``RESET WIDTH FAIL`` for a missing Liberty
-  folder, for a missing constraints file, for a copy of the constraints
-  without the ``ring_clk`` set-up uncertainty, and for a Liberty copy whose
-  ``setup_rising`` groups were renamed.
-* With an allowance of 136 ps or more, 29 lows become 28. With 181 ps or
-  more, N_req becomes 9.
-* ``equal`` checked from edge 2 fails. ``equal`` with a power-up reset and
-  low runs of only 8 edges each (``HOLD_CYCLES``) is proved, so the equality
-  does not rest on the exact count of 29.
-* The induction depths above come from runs at depths between 1 and 30
-  steps.
+* In a copy of ``rtl/`` whose ``che.sv`` sets ``HOLD_CYCLES`` to 8 (release
+  1.4's count), ``width`` prints ``FAIL`` with both copies short in step 31,
+  and the run ends with ``RESET STRETCH PROOF FAIL`` (11 of 12 jobs as
+  claimed).
+* With ``--base-commit 0000000`` the run stops before any job, because ``git
+  show`` finds no such commit, and ends with ``RESET STRETCH PROOF FAIL``.
+* ``reset_width.py`` prints ``RESET WIDTH FAIL`` for ``HOLD_CYCLES`` 8 (below
+  N_req 9), for a copy of the constraints that sets the core period to 680 ps
+  whatever ``CORE_PERIOD_PS`` holds, and for ``--periods 625,abc``. Release
+  1.4 showed the same for a missing Liberty folder, a missing constraints
+  file, constraints without the ``ring_clk`` set-up uncertainty and Liberty
+  whose ``setup_rising`` groups were renamed.
+* The induction depths above come from runs at depths between 1 and 36
+  steps. At 32 steps ``width`` is undecided, as its induction step fails.
 
 Limits
 ------
@@ -309,15 +329,15 @@ Limits
 Note these points before you rely on the result:
 
 * The proofs are of the RTL and the ``AO22x1`` model. The netlist is left
-  to the equivalence check of the ECO flow.
+  to the equivalence checks of the flow.
 * The widths rest on the Liberty tables, the constraints and the allowance
   of 100 ps. No timing run measured the pulse at the ring's first stage.
-  The count of 29 has a margin of only 35 ps in the allowance.
+  At 680 ps the count of 29 has a margin of only 35 ps in the allowance.
 * Metastability is modelled as a settled sample of either value. The mean
   time between failures of the synchronizers is not part of this proof.
-* ``width`` leaves out falls in the first seven edges, which only a hold
+* ``width`` leaves out falls in the first eight edges, which only a hold
   register left from power-up can cause.
-* Only ``HOLD_CYCLES`` values of 8 (the core's instance and the proofs), 1
-  (the ring's instance) and 7 (the controls) are checked. ``scan_mode`` is
+* Only ``HOLD_CYCLES`` values of 9 (the core's instance and the proofs), 1
+  (the ring's instance) and 8 (the controls) are checked. ``scan_mode`` is
   free in ``equal`` and ``equal_default`` and tied low in the others.
 * Depths count model steps, not clock cycles. A clock cycle takes two steps.

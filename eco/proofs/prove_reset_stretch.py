@@ -23,8 +23,10 @@ import reset_width  # noqa: E402
 UNIT = "che_reset_sync.sv"
 CELL = ROOT / "tb" / "models" / "AO22x1_ASAP7_75t_L.v"
 CLOCK = HERE / "stretch_clock.v"
-HOLD_PATTERN = re.compile(r"^\s*che_reset_sync\s*#\(\s*\.HOLD_CYCLES\((\d+)\)\s*\)\s*u_core_rst_sync\s*\(", re.M)
 PORT_STRETCH = "port_copy <= stage[1] && release_ok;"
+
+# Release 1.3, the last commit whose synchronizer has no stretch
+BASE_COMMIT = "ee5d948"
 
 # Harness with its units, on a clock that toggles at every step
 MODEL_SCRIPT = """read_slang --threads 1 {harness} {units} {cell} --top {top} {overrides}
@@ -100,6 +102,16 @@ def run(command, log, cwd, timeout):
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
             return None
+
+
+def base_from_git(commit, folder):
+    """Write the base unit of a commit into folder and return the folder."""
+    folder.mkdir(parents=True, exist_ok=True)
+    shown = subprocess.run(["git", "-C", str(ROOT), "show", f"{commit}:rtl/{UNIT}"], capture_output=True, text=True)
+    if shown.returncode != 0:
+        raise RuntimeError(f"git show {commit}:rtl/{UNIT} failed: {shown.stderr.strip()}")
+    (folder / UNIT).write_text(shown.stdout)
+    return folder
 
 
 def base_copy(args, folder):
@@ -241,10 +253,13 @@ def fail(message):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", type=pathlib.Path, default=ROOT / "rtl", help="folder of the base RTL")
-    parser.add_argument("--patched", type=pathlib.Path, default=ROOT / "build" / "che" / "eco2" / "src" / "rtl",
-                        help="folder of the patched RTL")
+    parser.add_argument("--base", type=pathlib.Path,
+                        help="folder of the base RTL, instead of the synchronizer of --base-commit")
+    parser.add_argument("--base-commit", default=BASE_COMMIT, help="commit that gives the base synchronizer")
+    parser.add_argument("--patched", type=pathlib.Path, default=ROOT / "rtl", help="folder of the patched RTL")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "reset_stretch_proof")
+    parser.add_argument("--periods", default=",".join(map(str, reset_width.PERIODS)),
+                        help="comma-separated core_clk periods in ps that the widths are derived at")
     parser.add_argument("--only", default="", help="comma-separated job names")
     parser.add_argument("--depth", type=int, default=90, help="base case and induction depth in steps")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each tool call")
@@ -260,6 +275,15 @@ def main():
         if shutil.which(tool) is None:
             return fail(f"{tool} is not installed")
 
+    # Take the base unit from git unless a folder is given
+    args.out = args.out.absolute()
+    if args.base is None:
+        try:
+            args.base = base_from_git(args.base_commit, args.out / "base")
+        except (OSError, RuntimeError) as error:
+            return fail(f"base unit: {error}")
+        say(f"prove: base unit from commit {args.base_commit} in {args.base}")
+
     # Check the sources
     args.base = args.base.absolute()
     args.patched = args.patched.absolute()
@@ -268,20 +292,23 @@ def main():
     missing = [str(path) for path in sources if not path.is_file()]
     if missing:
         return fail(f"missing {', '.join(missing)}")
-    found = HOLD_PATTERN.findall((args.patched / "che.sv").read_text())
-    if len(found) != 1:
-        return fail(f"{len(found)} core synchronizers with a HOLD_CYCLES value in {args.patched / 'che.sv'}")
-    args.hold = int(found[0])
+    try:
+        args.hold = reset_width.hold_cycles(args.patched / "che.sv")
+    except reset_width.WidthError as error:
+        return fail(str(error))
     say(f"prove: HOLD_CYCLES {args.hold} from {args.patched / 'che.sv'}")
 
-    # Derive the widths
+    # Derive the widths at every grade, taking the longest pulse the ring needs and the fewest lows at the pin
     try:
-        lines, args.required, lows = reset_width.derive(reset_width.SDC, reset_width.LIB_DIR,
-                                                        reset_width.DISTORTION, reset_width.PULSE)
+        periods = [int(value) for value in args.periods.split(",")]
+        lines, counts, args.required, lows = reset_width.derive_all(
+            reset_width.SDC, reset_width.LIB_DIR, reset_width.DISTORTION, reset_width.PULSE, periods)
     except Exception as error:
         return fail(f"width derivation: {type(error).__name__}: {error}")
     for line in lines:
         say(f"  {line}")
+    for period, period_required, period_lows in counts:
+        say(f"prove: at {period} ps N_req {period_required}, reset pulses of {period_lows} core cycles or more")
     say(f"prove: N_req {args.required} core cycles, reset pulses of {lows} core cycles or more")
 
     # Keep within the harness counters, which stop at 63
@@ -296,7 +323,6 @@ def main():
     if unknown or not jobs:
         return fail(f"no such job: {', '.join(unknown)}" if unknown else "no job selected")
 
-    args.out = args.out.absolute()
     args.out.mkdir(parents=True, exist_ok=True)
     say(f"prove: {len(jobs)} jobs, solver {args.solver}, depth {args.depth}, time-out {args.timeout} s, "
         f"output in {args.out}")

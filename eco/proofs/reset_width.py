@@ -10,6 +10,7 @@ import tkinter
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 SDC = ROOT / "constraints" / "che_func.sdc"
+CHE = ROOT / "rtl" / "che.sv"
 LIB_DIR = pathlib.Path("/opt/orfs/flow/platforms/asap7/lib/NLDM")
 CORNERS = ["SS", "TT", "FF"]
 
@@ -20,6 +21,11 @@ DISTORTION = 100.0
 
 # Shortest reset pulse at the pin, from the interface
 PULSE = 20000.0
+
+# Core periods of the speed grades that share the layout: 1.6 GHz and 1.47 GHz
+PERIODS = (625, 680)
+
+HOLD_PATTERN = re.compile(r"^\s*che_reset_sync\s*#\(\s*\.HOLD_CYCLES\((\d+)\)\s*\)\s*u_core_rst_sync\s*\(", re.M)
 
 # Cells and threshold voltages as placed in layout l8
 RING_CELL = ("SDFHx1_ASAP7_75t_L", "LVT")
@@ -116,12 +122,13 @@ def constraint_limits(path, cell):
     return limits
 
 
-def clock_figures(sdc):
-    """Clock periods and set-up uncertainties of mode func, in ps."""
+def clock_figures(sdc, core_period):
+    """Clock periods and set-up uncertainties of mode func at one core period, in ps."""
     if not sdc.is_file():
         raise WidthError(f"no constraints file {sdc}")
     tcl = tkinter.Tcl()
     tcl.eval(SDC_STUBS)
+    tcl.eval(f"set ::CORE_PERIOD_PS {core_period}")
     try:
         tcl.evalfile(str(sdc))
     except tkinter.TclError as error:
@@ -136,7 +143,22 @@ def clock_figures(sdc):
                 figures[clock, name] = float(value)
             except ValueError:
                 raise WidthError(f"{sdc.name} gives {clock} a {name} of {value!r}")
+
+    # Refuse constraints that ignore the grade's period
+    if figures["core_clk", "period"] != float(core_period):
+        raise WidthError(f"{sdc.name} gives core_clk {figures['core_clk', 'period']:g} ps when CORE_PERIOD_PS "
+                         f"is {core_period}")
     return figures
+
+
+def hold_cycles(che):
+    """HOLD_CYCLES of the core's reset synchronizer in che.sv."""
+    if not che.is_file():
+        raise WidthError(f"no file {che}")
+    found = HOLD_PATTERN.findall(che.read_text())
+    if len(found) != 1:
+        raise WidthError(f"{len(found)} core synchronizers with a HOLD_CYCLES value in {che}")
+    return int(found[0])
 
 
 def cell_window(cell, threshold, lib_dir):
@@ -157,9 +179,9 @@ def table(title, rows, total_name, total, period):
     return lines
 
 
-def derive(sdc, lib_dir, distortion, pulse):
+def derive(sdc, lib_dir, distortion, pulse, core_period):
     """Return the table lines, the cycles the ring needs and the lows the core's first stage takes."""
-    clocks = clock_figures(sdc)
+    clocks = clock_figures(sdc, core_period)
     core_period = clocks["core_clk", "period"]
     lines = []
 
@@ -200,25 +222,56 @@ def derive(sdc, lib_dir, distortion, pulse):
     return lines, required, lows
 
 
+def derive_all(sdc, lib_dir, distortion, pulse, periods):
+    """Derive at every period; return the lines, the largest N_req and the fewest lows."""
+    lines = []
+    counts = []
+    for period in periods:
+        lines.append(f"core_clk period {period} ps")
+        table_lines, required, lows = derive(sdc, lib_dir, distortion, pulse, period)
+        lines += [f"  {line}" for line in table_lines]
+        lines.append(f"  at {period} ps: N_req = {required}, at least {lows} lows from a reset at the pin")
+        counts.append((period, required, lows))
+    return lines, counts, max(count[1] for count in counts), min(count[2] for count in counts)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sdc", type=pathlib.Path, default=SDC)
     parser.add_argument("--lib-dir", type=pathlib.Path, default=LIB_DIR)
+    parser.add_argument("--che", type=pathlib.Path, default=CHE, help="che.sv that sets HOLD_CYCLES")
+    parser.add_argument("--periods", default=",".join(map(str, PERIODS)),
+                        help="comma-separated core_clk periods in ps")
     parser.add_argument("--distortion", type=float, default=DISTORTION,
                         help="allowance in ps for a pulse shortened on its way to a first stage")
     parser.add_argument("--pulse", type=float, default=PULSE, help="shortest reset pulse at the pin in ps")
     args = parser.parse_args()
 
     try:
-        lines, required, lows = derive(args.sdc, args.lib_dir, args.distortion, args.pulse)
+        periods = [int(value) for value in args.periods.split(",")]
+        if not periods or min(periods) <= 0:
+            raise ValueError
+    except ValueError:
+        print(f"width: periods {args.periods!r} are not whole positive numbers")
+        print("RESET WIDTH FAIL")
+        return 1
+    try:
+        lines, counts, required, lows = derive_all(args.sdc, args.lib_dir, args.distortion, args.pulse, periods)
+        hold = hold_cycles(args.che)
     except WidthError as error:
         print(f"width: {error}")
         print("RESET WIDTH FAIL")
         return 1
     for line in lines:
         print(line)
-    print(f"width: the ring needs {required} core cycles low (N_req = {required})")
-    print(f"width: a reset pulse at the pin gives the core's first stage at least {lows} lows")
+    for period, period_required, period_lows in counts:
+        print(f"width: at {period} ps the ring needs {period_required} core cycles low, and a reset pulse at the "
+              f"pin gives the core's first stage at least {period_lows} lows")
+    print(f"width: N_req = {required} over {', '.join(map(str, periods))} ps, HOLD_CYCLES {hold} in {args.che}")
+    if hold < required:
+        print(f"width: HOLD_CYCLES {hold} is below N_req {required}")
+        print("RESET WIDTH FAIL")
+        return 1
     print("RESET WIDTH PASS")
     return 0
 

@@ -25,9 +25,7 @@ module che_short_reset_tb;
   localparam logic [63:0] NO_RECORD = 64'hffff_ffff_ffff_ffff;
 
   // Clocks and resets
-  localparam real CORE_PERIOD_NS = 0.68;
   localparam real RING_PERIOD_NS = 5.0;
-  localparam int CORE_PERIOD_PS = 680;
   localparam int RING_PERIOD_PS = 5000;
   localparam real LONG_RESET_NS = 40.0;
   localparam int RING_IDLE_AFTER_RESET = 4;
@@ -37,7 +35,7 @@ module che_short_reset_tb;
   localparam int EDGE_GUARD_PS = 20;
 
   // The core holds every reset at least this long and releases a longer one at the third edge
-  localparam int MIN_RESET_CYCLES = 8;
+  localparam int MIN_RESET_CYCLES = 9;
 
   // Waits, in core cycles
   localparam int READY_WAIT_CYCLES = 200;
@@ -106,6 +104,12 @@ module che_short_reset_tb;
   string case_root = "tests/cases";
   int seed = 1;
   bit quick = 1'b0;
+
+  // Core clock, 624 ps unless +core_period_ps gives another. Put the extra picosecond of an odd period in the
+  // high phase, so that rising edges come at core_low_ps plus whole periods and the timescale loses nothing.
+  int core_period_ps = 624;
+  int core_low_ps = 312;
+  real core_period_ns = 0.624;
 
   function automatic void note(string message);
     $display("short_reset: [%0.3f ns] %s", $realtime, message);
@@ -260,7 +264,7 @@ module che_short_reset_tb;
 
   always begin
     @(negedge core_clk);
-    #(CORE_PERIOD_NS / 4.0);
+    #(core_period_ns / 4.0);
     if (monitor_on) begin
       if (core_held()) begin
         if (pilot_tready !== 1'b0) port_error("pilot_tready high in reset");
@@ -503,6 +507,11 @@ module che_short_reset_tb;
   // The ring must have seen the core reset, whether or not the core would hang without it
   function automatic string probe_ring();
     if (alive_low_cycles == 0) return "the ring's synchronizer missed the core reset (core_alive never low)";
+
+    // Check the stretch count itself. A zero-delay run sees no set-up, hold or skew at the ring's first stage,
+    // so a reset one cycle too short is almost always taken there.
+    if (core_low_cycles < MIN_RESET_CYCLES)
+      return $sformatf("the core reset was held %0d core cycles, fewer than %0d", core_low_cycles, MIN_RESET_CYCLES);
     return "";
   endfunction
 
@@ -557,17 +566,17 @@ module che_short_reset_tb;
     longint from_edge;
     longint period_ps;
     longint guard_ps;
-    period_ps = longint'(CORE_PERIOD_PS);
+    period_ps = longint'(core_period_ps);
     guard_ps = longint'(EDGE_GUARD_PS);
     @(posedge ring_clk);
     phase_ps = quarter * RING_PERIOD_PS / 4 + $urandom_range(RING_PERIOD_PS / 4 - 1, 0);
     fall_ps = longint'($realtime * 1000.0) + longint'(phase_ps);
-    from_edge = (fall_ps - period_ps / 2) % period_ps;
+    from_edge = (fall_ps - longint'(core_low_ps)) % period_ps;
     if (from_edge < guard_ps || from_edge > period_ps - guard_ps)
       phase_ps = phase_ps >= RING_PERIOD_PS / 2 ? phase_ps - 2 * EDGE_GUARD_PS : phase_ps + 2 * EDGE_GUARD_PS;
     #(phase_ps / 1000.0);
     core_rst_n = 1'b0;
-    #(width * CORE_PERIOD_NS);
+    #(width * core_period_ps / 1000.0);
     core_rst_n = 1'b1;
   endtask
 
@@ -586,7 +595,7 @@ module che_short_reset_tb;
   task automatic wait_ready(output int waited);
     waited = 0;
     forever begin
-      #(CORE_PERIOD_NS / 4.0);
+      #(core_period_ns / 4.0);
       if (pilot_tready === 1'b1) break;
       @(negedge core_clk);
       waited++;
@@ -955,10 +964,20 @@ module che_short_reset_tb;
     logic [15:0] value;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("core_period_ps=%d", core_period_ps));
     quick = $test$plusargs("quick");
     void'($urandom(seed));
     plan_cases();
-    note($sformatf("seed %0d, %0d cases%s", seed, case_width.size(), quick ? " (quick)" : ""));
+
+    // Split the core period into its low and high phases
+    if (core_period_ps < 8 * EDGE_GUARD_PS) begin
+      setup_error($sformatf("a core period of %0d ps leaves no room for the edge guard", core_period_ps));
+      core_period_ps = 8 * EDGE_GUARD_PS;
+    end
+    core_low_ps = core_period_ps / 2;
+    core_period_ns = core_period_ps / 1000.0;
+    note($sformatf("seed %0d, core period %0d ps, %0d cases%s", seed, core_period_ps, case_width.size(),
+                   quick ? " (quick)" : ""));
     $display("CASES PLANNED %0d", case_width.size());
 
     // Kernel table
@@ -972,7 +991,10 @@ module che_short_reset_tb;
     limit_us = 200.0 + 60.0 * case_width.size();
     void'($value$plusargs("limit_us=%f", limit_us));
     fork
-      forever #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
+      forever begin
+        #(core_low_ps / 1000.0) core_clk = 1'b1;
+        #((core_period_ps - core_low_ps) / 1000.0) core_clk = 1'b0;
+      end
       forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
       begin
         #(limit_us * 1000.0);

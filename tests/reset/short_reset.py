@@ -169,6 +169,8 @@ def main():
     parser.add_argument("--netlist", help="routed netlist to run instead of the RTL")
     parser.add_argument("--out", help="folder for the file list, models and log")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--period-ps", type=int, default=624,
+                        help="core_clk period in ps; 624 drifts against ring_clk, 625 would divide its 5 ns")
     parser.add_argument("--quick", action="store_true", help="nine widths instead of 36")
     parser.add_argument("--cases", default="tests/cases", help="folder of the kernel table and the cases")
     parser.add_argument("--timeout", type=float, default=1800.0, help="seconds before the run is stopped")
@@ -204,9 +206,13 @@ def main():
         say(f"FAIL ({error})")
         return 1
     mode = "netlist" if args.netlist else "RTL"
-    plusargs = f"+seed={args.seed} +cases={cases}" + (" +quick" if args.quick else "")
+    if args.period_ps < 160:
+        say(f"FAIL (a core period of {args.period_ps} ps is too short for the bench)")
+        return 1
+    plusargs = f"+seed={args.seed} +cases={cases} +core_period_ps={args.period_ps}" + (" +quick" if args.quick else "")
     command = args.sim.format(files=files, top=TOP, args=plusargs)
-    say(f"{mode} run{' (quick)' if args.quick else ''}, seed {args.seed}, file list {files}")
+    say(f"{mode} run{' (quick)' if args.quick else ''}, seed {args.seed}, core period {args.period_ps} ps, "
+        f"file list {files}")
 
     # Simulate and judge
     start = time.monotonic()
