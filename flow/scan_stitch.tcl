@@ -182,6 +182,35 @@ for {set chain 0} {$chain < $stitch_core_chains} {incr chain} {
 }
 lappend chains $ring_order
 
+# Turn each chain so that its ends lie nearer its scan_in and scan_out pins. The scan ports keep their
+# func-mode budget at every grade, which at 625 ps leaves too little for a wire across the die to a far chain end.
+proc stitch_pin_distance {name inst} {
+    set bterm [$::stitch_block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan_stitch: no port $name"
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$inst getLocation] x y
+    expr {abs($x - $pin_x) + abs($y - $pin_y)}
+}
+
+set index 0
+set chains [lmap flops $chains {
+    set input "scan_in\[$index\]"
+    set output "scan_out\[$index\]"
+    incr index
+    set head [lindex $flops 0]
+    set tail [lindex $flops end]
+    set kept [expr {[stitch_pin_distance $input $head] + [stitch_pin_distance $output $tail]}]
+    set turned [expr {[stitch_pin_distance $input $tail] + [stitch_pin_distance $output $head]}]
+    if {$turned < $kept} {
+        set flops [lreverse $flops]
+    }
+    set flops
+}]
+
 # Move a synchronizer first stage away from the end of its chain
 set chains [lmap flops $chains {
     set last [expr {[llength $flops] - 1}]
