@@ -148,14 +148,20 @@ xprop:
 # Bench runs, one for each plusargs entry of design.json, at SIM_PERIOD_NS. The 1.6 GHz grade runs at
 # 0.624 ns, so that its core clock drifts against ring_clk's 5 ns.
 SIM_PERIOD_NS ?= 0.68
-BENCH_FIELD = python3 -c 'import json, sys; value = json.load(open("design.json"))["bench"][sys.argv[1]]; \
-    print(value if isinstance(value, str) else sys.argv[2].join(value))'
+SIM_DESIGN ?= design.json
+BENCH_FIELD = python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; \
+    print(value if isinstance(value, str) else "\n".join(value))' $(SIM_DESIGN)
 
+# Each run passes only when its log ends with BENCH PASS and holds no BENCH FAIL, since the simulator's exit
+# code does not follow the bench's verdict
 sim:
-	$(BENCH_FIELD) plusargs '\n' | while read -r args; do \
-	    echo "sim: $$args"; \
-	    poppy sim -f tb/che_tb.f --top $$($(BENCH_FIELD) top ' ') \
-	        --seed $(SIM_SEED) --threads $(SIM_THREADS) $$args +period_ns=$(SIM_PERIOD_NS) || exit 1; \
+	mkdir -p $(BUILD)/sim
+	$(BENCH_FIELD) plusargs | while read -r args; do \
+	    log=$(BUILD)/sim/$$(echo "$$args" | tr -c 'a-z0-9=.\n' '_').log; \
+	    poppy sim -f tb/che_tb.f --top $$($(BENCH_FIELD) top) \
+	        --seed $(SIM_SEED) --threads $(SIM_THREADS) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    echo "sim: $$args: $$(tail -1 $$log)"; \
+	    if [ "$$(tail -1 $$log)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then exit 1; fi; \
 	done
 
 # Row factor request spacing in every bench run, with the monitor bound into the sequencer
