@@ -46,18 +46,23 @@ module che #(
   logic core_rst_n_sync;
   logic ring_rst_n_sync;
   logic core_port_rst_n;
+  logic core_far_port_rst_n;
   logic ring_port_rst_n;
 
   // Hold every core reset for at least nine core cycles (5.625 ns at 625 ps), more than a ring_clk period
   // and the set-up and hold of the ring's synchronizer, so that the ring takes every core reset.
+  // The atom stream's port gate takes a third copy, so that the layout can place it at the east edge,
+  // away from the shared copy by the reset pin.
   che_reset_sync #(
-    .HOLD_CYCLES(9)
+    .HOLD_CYCLES(9),
+    .FAR_PORT_COPY(1)
   ) u_core_rst_sync (
     .clk(core_clk),
     .rst_n_in(core_rst_n),
     .scan_mode(scan_mode),
     .rst_n_out(core_rst_n_sync),
-    .port_rst_n_out(core_port_rst_n)
+    .port_rst_n_out(core_port_rst_n),
+    .far_port_rst_n_out(core_far_port_rst_n)
   );
 
   che_reset_sync u_ring_rst_sync (
@@ -65,7 +70,8 @@ module che #(
     .rst_n_in(ring_rst_n),
     .scan_mode(scan_mode),
     .rst_n_out(ring_rst_n_sync),
-    .port_rst_n_out(ring_port_rst_n)
+    .port_rst_n_out(ring_port_rst_n),
+    .far_port_rst_n_out()
   );
 
   // Intake
@@ -196,7 +202,7 @@ module che #(
   che_atom_out u_atom_out (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
-    .port_rst_n(core_port_rst_n),
+    .port_rst_n(core_far_port_rst_n),
     .scan_en(scan_en),
     .rec_valid(rec_valid),
     .rec_data(rec_data),

@@ -1,18 +1,23 @@
 // Reset synchronizer
 module che_reset_sync #(
-  // Cycles for which both copies stay low after any low pulse that the stages take; 1 follows the stages
-  parameter int HOLD_CYCLES = 1
+  // Cycles for which every copy stays low after any low pulse that the stages take; 1 follows the stages
+  parameter int HOLD_CYCLES = 1,
+  // 1 gives far_port_rst_n_out a copy of its own, which the layout can place next to distant port gates.
+  // 0 drives it from port_rst_n_out and adds no register.
+  parameter bit FAR_PORT_COPY = 0
 ) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
   output logic rst_n_out,
-  output logic port_rst_n_out
+  output logic port_rst_n_out,
+  output logic far_port_rst_n_out
 );
 
   logic [1:0] stage;
   logic logic_copy;
   logic port_copy;
+  logic far_port_copy;
 
   // sample the pin through two stages, assertion and release alike
   always_ff @(posedge clk)
@@ -39,7 +44,7 @@ module che_reset_sync #(
     assign release_ok = 1'b1;
   end
 
-  // Load the logic's copy and the port gates' copy from the same stage, so that the
+  // Load the logic's copy and the port gates' copies from the same stage, so that the
   // ports and every register enter and leave reset at one edge.
   always_ff @(posedge clk) begin
     logic_copy <= stage[1] && release_ok;
@@ -66,5 +71,22 @@ module che_reset_sync #(
     .B2(port_copy),
     .Y(port_rst_n_out)
   );
+
+  // Load the far copy and its select, or pass the port copy on
+  if (FAR_PORT_COPY) begin : g_far_port
+    always_ff @(posedge clk)
+      far_port_copy <= stage[1] && release_ok;
+
+    AO22x1_ASAP7_75t_L u_far_port_select (
+      .A1(scan_mode),
+      .A2(rst_n_in),
+      .B1(scan_mode_n),
+      .B2(far_port_copy),
+      .Y(far_port_rst_n_out)
+    );
+  end else begin : g_near_port
+    assign far_port_copy = port_copy;
+    assign far_port_rst_n_out = port_rst_n_out;
+  end
 
 endmodule

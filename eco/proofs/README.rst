@@ -17,6 +17,18 @@ falls while the copies are high, both copies go low and stay low for at least
 sets, and 9 also covers 680 ps because the same layout runs at both periods.
 The ring's instance keeps the default of 1, which behaves as release 1.3.
 
+The 1.6 GHz grade also gives the atom stream's port gate a reset copy of its
+own. With the parameter ``FAR_PORT_COPY`` set to 1, as ``che`` sets it for
+``u_core_rst_sync``, the unit loads ``far_port_copy`` from the same input as
+the other two copies and drives ``far_port_rst_n_out`` through its own
+``AO22x1_ASAP7_75t_L`` select (``u_far_port_select``). The layout can then
+place that register at the east edge, next to ``atom_tvalid``, while
+``port_copy`` stays by the reset pin and gates ``pilot_tready``. With the
+default of 0, as in the ring's instance, ``far_port_rst_n_out`` follows
+``port_rst_n_out`` and no register is added. Release 1.3's unit has no third
+output, so the proofs compare ``far_port_rst_n_out`` with its
+``port_rst_n_out``.
+
 ``prove_reset_stretch.py`` proves two things by model checking. The patched
 unit gives the same outputs as the base unit for every reset that meets the
 interface, and every pulse that it gives is long enough for the ring to take
@@ -29,45 +41,54 @@ Edge *n* is the *n*-th rising edge of ``clk`` after the start state, and
 "from edge *n*" means the values loaded at edge *n* and every later edge.
 A low run of ``rst_n_in`` counts the consecutive edges that sample it low.
 
-===================  ============================================================
-job                  claim
-===================  ============================================================
-``equal``            The patched unit (``HOLD_CYCLES`` from the patched
-                     ``che.sv``) and the base unit, fed the same ``rst_n_in`` and
-                     ``scan_mode``, give the same ``rst_n_out`` and
-                     ``port_rst_n_out`` from edge 3.
-``equal_default``    With the default ``HOLD_CYCLES`` of 1, as in the ring's
-                     instance, the patched unit gives the same outputs as the
-                     base unit in every step, for any input sequence.
-``capture``          Whenever the second stage is low, both copies are low after
-                     the next edge, so a pulse is taken at one edge.
-``width``            Every fall of ``logic_copy`` is followed by at least N_req
-                     consecutive low cycles, and so is every fall of
-                     ``port_copy``. The job also fails if ``HOLD_CYCLES`` is
-                     below N_req.
-``copies``           ``logic_copy`` equals ``port_copy`` from edge 1, so both
-                     reset copies carry the same pulse.
-``select``           With ``scan_mode`` low, ``rst_n_out`` equals ``logic_copy``
-                     and ``port_rst_n_out`` equals ``port_copy`` in every step.
-===================  ============================================================
+=====================  ==========================================================
+job                    claim
+=====================  ==========================================================
+``equal``              The patched unit (``HOLD_CYCLES`` and ``FAR_PORT_COPY``
+                       from the patched ``che.sv``) and the base unit, fed the
+                       same ``rst_n_in`` and ``scan_mode``, give the same
+                       ``rst_n_out`` and ``port_rst_n_out`` from edge 3, and
+                       the patched ``far_port_rst_n_out`` equals the base
+                       ``port_rst_n_out``.
+``equal_default``      With the defaults (``HOLD_CYCLES`` 1, ``FAR_PORT_COPY``
+                       0), as in the ring's instance, the patched unit gives
+                       the same outputs as the base unit in every step, for any
+                       input sequence.
+``equal_no_far``       As ``equal``, with ``FAR_PORT_COPY`` 0.
+``equal_default_far``  As ``equal_default``, with ``FAR_PORT_COPY`` 1.
+``capture``            Whenever the second stage is low, every copy is low
+                       after the next edge, so a pulse is taken at one edge.
+``width``              Every fall of ``logic_copy``, ``port_copy`` or
+                       ``far_port_copy`` is followed by at least N_req
+                       consecutive low cycles. The job also fails if
+                       ``HOLD_CYCLES`` is below N_req.
+``copies``             ``port_copy`` and ``far_port_copy`` equal
+                       ``logic_copy`` from edge 1, so the reset copies carry
+                       the same pulse.
+``select``             With ``scan_mode`` low, each of the three outputs
+                       equals its copy in every step.
+=====================  ==========================================================
 
 ``equal`` holds under these assumptions:
 
 * ``rst_n_in`` is sampled low at edges 1 to 29 (the power-up reset).
 * Every later low run of ``rst_n_in`` lasts 29 edges or more.
 * The two units start with equal ``stage``, ``logic_copy`` and
-  ``port_copy``, otherwise free. The hold register starts free.
+  ``port_copy``, otherwise free. The patched ``far_port_copy`` starts equal
+  to the base ``port_copy``. The hold register starts free.
 * ``scan_mode`` is free in every step.
 
 Edges 1 and 2 are left out because a hold register that starts with ones
 still holds the patched copies low there while the base copies follow the
 start values of the stages. From edge 3 both units load the power-up reset.
 
-``equal_default`` starts from the same state and assumes nothing of the
-inputs.
+``equal_default`` and ``equal_default_far`` start from the same state and
+assume nothing of the inputs. Together the four equality jobs cover both
+values of ``FAR_PORT_COPY`` at both values of ``HOLD_CYCLES`` in use.
 
-The other four jobs check the patched unit alone, with ``scan_mode`` tied
-low, ``rst_n_in`` free in every step and every register free at the start.
+The other four jobs check the patched unit alone, with ``HOLD_CYCLES`` and
+``FAR_PORT_COPY`` from ``che.sv``, ``scan_mode`` tied low, ``rst_n_in`` free
+in every step and every register free at the start.
 ``width`` counts the falls from edge ``HOLD_CYCLES`` (9) on. A hold register
 that starts with ones can pull the copies low for fewer cycles in the first
 eight edges. In the chip these edges lie in the power-up reset, which holds
@@ -210,14 +231,17 @@ How the proofs are built
 Yosys reads a harness (``stretch_equal.sv`` or ``stretch_width.sv``) with
 ``read_slang``, together with the units and the ``AO22x1_ASAP7_75t_L`` model
 in ``tb/models/``. The value of ``HOLD_CYCLES`` is taken from the
-``u_core_rst_sync`` instance of the patched ``che.sv``, and the run fails if
-that instance does not give exactly one value. For the two-unit jobs the base
+``u_core_rst_sync`` instance of the patched ``che.sv``, and so is
+``FAR_PORT_COPY``. The run fails if that instance does not give exactly one
+value of each, or a ``FAR_PORT_COPY`` other than 0 or 1. For the two-unit jobs the base
 unit is copied into the job folder as ``che_reset_sync_base``, and the copy
 fails unless its plain module header is found once. ``read_slang`` elaborates
 as it reads, so a parameter is set on the harness with ``-G`` and passed down
 to the unit. The written model must hold a hold register of
 ``HOLD_CYCLES`` - 1 bits in each patched unit (none for a value of 1) and
-none in the base unit. ``HOLD_CYCLES`` is read by ``reset_width.py``.
+none in the base unit. It must also hold ``far_port_copy`` as a register
+exactly where ``FAR_PORT_COPY`` is 1. Both values are read by
+``reset_width.py``.
 
 ``stretch_clock.v`` drives ``clk`` from a register that toggles at every
 model step. It needs the global clock, so it is read with ``read_verilog
@@ -232,7 +256,8 @@ yosys-smtbmc runs a base case of 90 steps from the start state and then
 k-induction at depth 90. With ``HOLD_CYCLES`` 9, and without strengthening
 invariants, the induction succeeds from 24 steps for ``equal``, from 6 steps
 for ``equal_default``, from 33 steps for ``width`` and from 1 step for the
-other three. The depth of 90 steps is set by the base case of
+other three. ``equal_no_far`` and ``equal_default_far`` need the depths of
+``equal`` and ``equal_default``. The depth of 90 steps is set by the base case of
 ``equal_short_runs``, which needs 81 steps to pass the power-up reset and a
 short run after it.
 
@@ -241,7 +266,8 @@ state                       at step 0
 ==========================  ======================================================
 registers of the units      free, except that the two-unit jobs tie
                             ``stage``, ``logic_copy`` and ``port_copy`` of
-                            the two units
+                            the two units, and the patched
+                            ``far_port_copy`` to the base ``port_copy``
 hold register               free
 harness counters            zero
 ``clk`` and the inputs      free, ``clk`` then toggles at every step
@@ -256,52 +282,64 @@ A control that fails elsewhere ends as an error.
 ========================  ====================================  =======================
 control                   change                                must fail at
 ========================  ====================================  =======================
-``equal_short_runs``      low runs of ``HOLD_CYCLES`` - 1       ``equal_logic`` or
-                          (8) edges allowed                     ``equal_port``
-``equal_no_power_up``     no power-up reset                     ``equal_logic`` or
-                                                                ``equal_port``
-``width_base``            base unit                             ``width_logic`` or
-                                                                ``width_port``
-``width_hold_short``      ``HOLD_CYCLES`` = N_req - 1 (8)       ``width_logic`` or
-                                                                ``width_port``
+``equal_short_runs``      low runs of ``HOLD_CYCLES`` - 1       ``equal_logic``,
+                          (8) edges allowed                     ``equal_port`` or
+                                                                ``equal_far``
+``equal_no_power_up``     no power-up reset                     ``equal_logic``,
+                                                                ``equal_port`` or
+                                                                ``equal_far``
+``width_base``            base unit                             ``width_logic``,
+                                                                ``width_port`` or
+                                                                ``width_far``
+``width_hold_short``      ``HOLD_CYCLES`` = N_req - 1 (8)       ``width_logic``,
+                                                                ``width_port`` or
+                                                                ``width_far``
 ``copies_unstretched``    ``port_copy`` loaded from             ``copies_equal``
                           ``stage[1]`` without the stretch
-``width_early_window``    falls counted from edge 8             ``width_logic`` or
-                                                                ``width_port``
+``far_unstretched``       ``far_port_copy`` loaded from         ``copies_far``
+                          ``stage[1]`` without the stretch
+``width_early_window``    falls counted from edge 8             ``width_logic``,
+                                                                ``width_port`` or
+                                                                ``width_far``
 ========================  ====================================  =======================
 
-``copies_unstretched`` is written in the job folder by replacing the port
-copy's assignment, and the job fails if the text is not found exactly once.
-It fails at edge 1, where a hold register that starts with ones already holds
-the logic copy low. ``width_early_window`` shows that the window of
+``copies_unstretched`` and ``far_unstretched`` are written in the job folder
+by replacing the copy's assignment, and the job fails if the text is not
+found exactly once. Both fail at edge 1, where a hold register that starts
+with ones already holds the logic copy low. In ``width_base`` the base unit's
+``port_copy`` stands in for the far copy, which it lacks. ``width_early_window`` shows that the window of
 ``width`` is as short as it can be.
 
 Results
 -------
 
 Times are from one run with two jobs at once on ``rtl/`` with ``HOLD_CYCLES``
-9 and the base unit of ``ee5d948``. The first column is the default run with
-Yices (3 s in all), the second a run with ``--solver z3`` (39 s in all).
+9, ``FAR_PORT_COPY`` 1 and the base unit of ``ee5d948``. The first column is
+the default run with Yices (5 s in all), the second a run with ``--solver z3``
+(79 s in all).
 
-========================  ============================================  ========  ========
-job                       result                                        Yices     Z3
-========================  ============================================  ========  ========
-``equal``                 proved                                        0.8 s     9.8 s
-``equal_default``         proved                                        0.5 s     3.1 s
-``capture``               proved                                        0.4 s     3.5 s
-``width``                 proved, ``HOLD_CYCLES`` 9 >= N_req 9          1.5 s     31.9 s
-``copies``                proved                                        0.7 s     2.7 s
-``select``                proved                                        0.5 s     1.8 s
-``equal_short_runs``      fails, both outputs differ in step 81         0.7 s     5.3 s
-``equal_no_power_up``     fails, both outputs differ in step 5          0.2 s     0.2 s
-``width_base``            fails, both copies short in step 19           0.2 s     0.3 s
-``width_hold_short``      fails, both copies short in step 33           0.2 s     1.1 s
-``copies_unstretched``    fails, copies differ in step 1                0.2 s     0.2 s
-``width_early_window``    fails, both copies short in step 17           0.2 s     0.4 s
-========================  ============================================  ========  ========
+=========================  ============================================  ========  ========
+job                        result                                        Yices     Z3
+=========================  ============================================  ========  ========
+``equal``                  proved                                        1.0 s     11.2 s
+``equal_default``          proved                                        0.5 s     4.7 s
+``equal_no_far``           proved                                        0.9 s     11.3 s
+``equal_default_far``      proved                                        0.5 s     5.5 s
+``capture``                proved                                        0.8 s     6.7 s
+``width``                  proved, ``HOLD_CYCLES`` 9 >= N_req 9          2.6 s     62.4 s
+``copies``                 proved                                        0.6 s     4.6 s
+``select``                 proved                                        0.6 s     3.0 s
+``equal_short_runs``       fails, all outputs differ in step 81          0.9 s     7.1 s
+``equal_no_power_up``      fails, all outputs differ in step 5           0.2 s     0.2 s
+``width_base``             fails, all copies short in step 19            0.2 s     0.5 s
+``width_hold_short``       fails, all copies short in step 33            0.3 s     1.4 s
+``copies_unstretched``     fails, ``copies_equal`` in step 1             0.2 s     0.2 s
+``far_unstretched``        fails, ``copies_far`` in step 1               0.2 s     0.2 s
+``width_early_window``     fails, all copies short in step 17            0.2 s     0.6 s
+=========================  ============================================  ========  ========
 
 Almost all of the Z3 time is the base case. Its induction steps took 0.1 to
-0.7 s.
+0.8 s.
 
 Other runs
 ~~~~~~~~~~
@@ -309,9 +347,14 @@ Other runs
 These runs were also made, each with the outcome given:
 
 * In a copy of ``rtl/`` whose ``che.sv`` sets ``HOLD_CYCLES`` to 8 (release
-  1.4's count), ``width`` prints ``FAIL`` with both copies short in step 31,
-  and the run ends with ``RESET STRETCH PROOF FAIL`` (11 of 12 jobs as
+  1.4's count), ``width`` prints ``FAIL`` with all copies short in step 31,
+  and the run ends with ``RESET STRETCH PROOF FAIL`` (14 of 15 jobs as
   claimed).
+* In a copy whose far select takes ``scan_mode_n`` at ``A1``, ``equal``,
+  ``equal_default_far`` and ``select`` print ``FAIL`` at ``equal_far`` or
+  ``select_far`` (12 of 15 jobs as claimed).
+* In a copy whose ``che.sv`` leaves out ``FAR_PORT_COPY``, the run stops
+  before any job and ends with ``RESET STRETCH PROOF FAIL``.
 * With ``--base-commit 0000000`` the run stops before any job, because ``git
   show`` finds no such commit, and ends with ``RESET STRETCH PROOF FAIL``.
 * ``reset_width.py`` prints ``RESET WIDTH FAIL`` for ``HOLD_CYCLES`` 8 (below
@@ -321,7 +364,8 @@ These runs were also made, each with the outcome given:
   file, constraints without the ``ring_clk`` set-up uncertainty and Liberty
   whose ``setup_rising`` groups were renamed.
 * The induction depths above come from runs at depths between 1 and 36
-  steps. At 32 steps ``width`` is undecided, as its induction step fails.
+  steps, repeated with the far copy. At 32 steps ``width`` is undecided, as
+  its induction step fails.
 
 Limits
 ------
@@ -338,6 +382,9 @@ Note these points before you rely on the result:
 * ``width`` leaves out falls in the first eight edges, which only a hold
   register left from power-up can cause.
 * Only ``HOLD_CYCLES`` values of 9 (the core's instance and the proofs), 1
-  (the ring's instance) and 8 (the controls) are checked. ``scan_mode`` is
-  free in ``equal`` and ``equal_default`` and tied low in the others.
+  (the ring's instance) and 8 (the controls) are checked. ``FAR_PORT_COPY``
+  is checked at 0 and 1 in the equality jobs and at 1 in the others.
+  ``scan_mode`` is free in the equality jobs and tied low in the others.
+* The proofs do not check which port gate ``che`` connects to which copy.
+  That is left to the testbench and the equivalence checks.
 * Depths count model steps, not clock cycles. A clock cycle takes two steps.

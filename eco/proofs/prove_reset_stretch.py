@@ -24,6 +24,7 @@ UNIT = "che_reset_sync.sv"
 CELL = ROOT / "tb" / "models" / "AO22x1_ASAP7_75t_L.v"
 CLOCK = HERE / "stretch_clock.v"
 PORT_STRETCH = "port_copy <= stage[1] && release_ok;"
+FAR_STRETCH = "far_port_copy <= stage[1] && release_ok;"
 
 # Release 1.3, the last commit whose synchronizer has no stretch
 BASE_COMMIT = "ee5d948"
@@ -45,6 +46,8 @@ assume (= [u_check.u_base.stage] [u_check.u_patched.stage])
 assume (= [u_check.u_base.logic_copy] [u_check.u_patched.logic_copy])
 assume (= [u_check.u_base.port_copy] [u_check.u_patched.port_copy])
 """
+FAR_START = """assume (= [u_check.u_base.port_copy] [u_check.u_patched.far_port_copy])
+"""
 
 PRINT_LOCK = threading.Lock()
 
@@ -55,24 +58,30 @@ def say(line):
         sys.stdout.flush()
 
 
-def job_list(hold, required, lows):
+def job_list(hold, far, required, lows):
     """name, harness, unit, parameters, claim, assertions a control must fail, what the job shows"""
-    equal = {"HOLD_CYCLES": hold, "POWER_UP_CYCLES": lows, "MIN_LOW_CYCLES": lows, "FIRST_CHECKED": 3}
-    width = {"HOLD_CYCLES": hold, "REQUIRED_CYCLES": required, "FIRST_CHECKED": hold}
-    outputs = {"equal_logic", "equal_port"}
-    widths = {"width_logic", "width_port"}
+    equal = {"HOLD_CYCLES": hold, "FAR_PORT_COPY": far, "POWER_UP_CYCLES": lows, "MIN_LOW_CYCLES": lows,
+             "FIRST_CHECKED": 3}
+    default = {**equal, "HOLD_CYCLES": 1, "FAR_PORT_COPY": 0, "POWER_UP_CYCLES": 0, "MIN_LOW_CYCLES": 0,
+               "FIRST_CHECKED": 0}
+    width = {"HOLD_CYCLES": hold, "FAR_PORT_COPY": far, "REQUIRED_CYCLES": required, "FIRST_CHECKED": hold}
+    outputs = {"equal_logic", "equal_port", "equal_far"}
+    widths = {"width_logic", "width_port", "width_far"}
     return [
         ("equal", "equal", "patched", equal, "proved", set(),
          f"outputs equal to the base unit's from edge 3, low runs of {lows} cycles or more"),
-        ("equal_default", "equal", "patched",
-         {**equal, "HOLD_CYCLES": 1, "POWER_UP_CYCLES": 0, "MIN_LOW_CYCLES": 0, "FIRST_CHECKED": 0}, "proved", set(),
-         "with HOLD_CYCLES 1, outputs equal to the base unit's in every step for any input"),
+        ("equal_default", "equal", "patched", default, "proved", set(),
+         "with HOLD_CYCLES 1 and FAR_PORT_COPY 0, outputs equal to the base unit's in every step for any input"),
+        ("equal_no_far", "equal", "patched", {**equal, "FAR_PORT_COPY": 0}, "proved", set(),
+         f"with FAR_PORT_COPY 0, outputs equal to the base unit's from edge 3, low runs of {lows} cycles or more"),
+        ("equal_default_far", "equal", "patched", {**default, "FAR_PORT_COPY": 1}, "proved", set(),
+         "with HOLD_CYCLES 1 and FAR_PORT_COPY 1, outputs equal to the base unit's in every step for any input"),
         ("capture", "width", "patched", {**width, "CHECK_CAPTURE": 1}, "proved", set(),
-         "a low second stage reaches both copies at the next edge"),
+         "a low second stage reaches every copy at the next edge"),
         ("width", "width", "patched", {**width, "CHECK_WIDTH": 1}, "proved", set(),
-         f"every fall of either copy lasts {required} cycles or more"),
+         f"every fall of any copy lasts {required} cycles or more"),
         ("copies", "width", "patched", {**width, "CHECK_COPIES": 1}, "proved", set(),
-         "both copies equal from edge 1"),
+         "all copies equal from edge 1"),
         ("select", "width", "patched", {**width, "CHECK_SELECT": 1}, "proved", set(),
          "outputs follow the copies with scan_mode low"),
         ("equal_short_runs", "equal", "patched", {**equal, "MIN_LOW_CYCLES": hold - 1}, "fails", outputs,
@@ -85,6 +94,8 @@ def job_list(hold, required, lows):
          "fails", widths, f"control: HOLD_CYCLES {required - 1}"),
         ("copies_unstretched", "width", "unstretched", {**width, "CHECK_COPIES": 1}, "fails", {"copies_equal"},
          "control: port copy loaded from the stage without the stretch"),
+        ("far_unstretched", "width", "far_unstretched", {**width, "CHECK_COPIES": 1}, "fails", {"copies_far"},
+         "control: far port copy loaded from the stage without the stretch"),
         ("width_early_window", "width", "patched", {**width, "FIRST_CHECKED": hold - 1, "CHECK_WIDTH": 1},
          "fails", widths, f"control: falls checked from edge {hold - 1}"),
     ]
@@ -125,14 +136,16 @@ def base_copy(args, folder):
     return path
 
 
-def unstretched_copy(args, folder):
-    """Write the patched unit with its port copy loaded straight from the stage."""
+def unstretched_copy(args, folder, stretched):
+    """Write the patched unit with one copy loaded straight from the stage."""
     source = args.patched / UNIT
     text = source.read_text()
-    if text.count(PORT_STRETCH) != 1:
-        raise RuntimeError(f"'{PORT_STRETCH}' is not found once in {source}")
+    # Match whole names only, since the port copy's assignment ends the far copy's
+    pattern = r"(?<![\w.])" + re.escape(stretched)
+    if len(re.findall(pattern, text)) != 1:
+        raise RuntimeError(f"'{stretched}' is not found once in {source}")
     path = folder / UNIT
-    path.write_text(text.replace(PORT_STRETCH, "port_copy <= stage[1];"))
+    path.write_text(re.sub(pattern, stretched.replace(" && release_ok", ""), text))
     return path
 
 
@@ -140,6 +153,13 @@ def hold_widths(model):
     """Width of each hold register in the model, by instance."""
     found = re.findall(r"^; yosys-smt2-wire u_check\.(\w+)\.g_hold\.hold (\d+)$", model.read_text(), flags=re.M)
     return {instance: int(width) for instance, width in found}
+
+
+def far_registers(model):
+    """Instances whose far port copy is a register in the model."""
+    found = re.findall(r"^; yosys-smt2-register \S*sample_data\$/u_check\.(\w+)\.far_port_copy#sampled\$\d+ 1$",
+                       model.read_text(), flags=re.M)
+    return set(found)
 
 
 def smtbmc_status(log):
@@ -203,20 +223,21 @@ def work(job, args):
     started = time.time()
     try:
         # Pick the units and the start state
+        instance = "u_patched" if harness == "equal" else "u_unit"
         if harness == "equal":
             units = [base_copy(args, folder), args.patched / UNIT]
-            (folder / "start.smtc").write_text(SHARED_START)
-            holds = {"u_patched": parameters["HOLD_CYCLES"] - 1}
+            (folder / "start.smtc").write_text(SHARED_START + (FAR_START if parameters["FAR_PORT_COPY"] else ""))
         elif unit == "base":
             units = [args.base / UNIT]
-            holds = {}
         elif unit == "unstretched":
-            units = [unstretched_copy(args, folder)]
-            holds = {"u_unit": parameters["HOLD_CYCLES"] - 1}
+            units = [unstretched_copy(args, folder, PORT_STRETCH)]
+        elif unit == "far_unstretched":
+            units = [unstretched_copy(args, folder, FAR_STRETCH)]
         else:
             units = [args.patched / UNIT]
-            holds = {"u_unit": parameters["HOLD_CYCLES"] - 1}
-        holds = {instance: width for instance, width in holds.items() if width > 0}
+        holds = {} if unit == "base" else {instance: parameters["HOLD_CYCLES"] - 1}
+        holds = {name: width for name, width in holds.items() if width > 0}
+        fars = {instance} if unit != "base" and parameters["FAR_PORT_COPY"] else set()
 
         # Build the model
         overrides = " ".join(f"-G {key}={value}" for key, value in parameters.items())
@@ -233,6 +254,10 @@ def work(job, args):
         found = hold_widths(folder / "model.smt2")
         if found != holds:
             return job, "error", f"hold registers {found} in the model, not {holds}", time.time() - started
+        found = far_registers(folder / "model.smt2")
+        if found != fars:
+            return job, "error", f"far port copy registers in {sorted(found)}, not {sorted(fars)}", \
+                time.time() - started
 
         verdict, detail = prove(claim, expected, folder, args)
         if name == "width" and verdict == "proved":
@@ -297,6 +322,13 @@ def main():
     except reset_width.WidthError as error:
         return fail(str(error))
     say(f"prove: HOLD_CYCLES {args.hold} from {args.patched / 'che.sv'}")
+    try:
+        args.far = reset_width.core_parameter(args.patched / "che.sv", "FAR_PORT_COPY")
+    except reset_width.WidthError as error:
+        return fail(str(error))
+    if args.far not in (0, 1):
+        return fail(f"FAR_PORT_COPY {args.far} is neither 0 nor 1")
+    say(f"prove: FAR_PORT_COPY {args.far} from {args.patched / 'che.sv'}")
 
     # Derive the widths at every grade, taking the longest pulse the ring needs and the fewest lows at the pin
     try:
@@ -316,7 +348,7 @@ def main():
         return fail("a cycle count of 63 or more is beyond the harness counters")
 
     # Pick the jobs
-    jobs = job_list(args.hold, args.required, lows)
+    jobs = job_list(args.hold, args.far, args.required, lows)
     names = [name for name in args.only.split(",") if name]
     unknown = sorted(set(names) - {job[0] for job in jobs})
     jobs = [job for job in jobs if not names or job[0] in names]

@@ -25,7 +25,8 @@ PULSE = 20000.0
 # Core periods of the speed grades that share the layout: 1.6 GHz and 1.47 GHz
 PERIODS = (625, 680)
 
-HOLD_PATTERN = re.compile(r"^\s*che_reset_sync\s*#\(\s*\.HOLD_CYCLES\((\d+)\)\s*\)\s*u_core_rst_sync\s*\(", re.M)
+# Parameter list of the core's reset synchronizer
+CORE_SYNC_PATTERN = re.compile(r"^\s*che_reset_sync\s*#\(([^;]*?)\)\s*u_core_rst_sync\s*\(", re.M)
 
 # Cells and threshold voltages as placed in layout l8
 RING_CELL = ("SDFHx1_ASAP7_75t_L", "LVT")
@@ -151,14 +152,22 @@ def clock_figures(sdc, core_period):
     return figures
 
 
-def hold_cycles(che):
-    """HOLD_CYCLES of the core's reset synchronizer in che.sv."""
+def core_parameter(che, name):
+    """Value of one parameter of the core's reset synchronizer in che.sv."""
     if not che.is_file():
         raise WidthError(f"no file {che}")
-    found = HOLD_PATTERN.findall(che.read_text())
+    lists = CORE_SYNC_PATTERN.findall(che.read_text())
+    if len(lists) != 1:
+        raise WidthError(f"{len(lists)} core synchronizers with parameters in {che}")
+    found = re.findall(rf"\.{name}\s*\(\s*(\d+)\s*\)", lists[0])
     if len(found) != 1:
-        raise WidthError(f"{len(found)} core synchronizers with a HOLD_CYCLES value in {che}")
+        raise WidthError(f"{len(found)} values of {name} for the core synchronizer in {che}")
     return int(found[0])
+
+
+def hold_cycles(che):
+    """HOLD_CYCLES of the core's reset synchronizer in che.sv."""
+    return core_parameter(che, "HOLD_CYCLES")
 
 
 def cell_window(cell, threshold, lib_dir):

@@ -1,6 +1,7 @@
 // Reset stretch equality harness
 module stretch_equal #(
   parameter int HOLD_CYCLES = 8,
+  parameter bit FAR_PORT_COPY = 0,
   parameter int POWER_UP_CYCLES = 29,
   parameter int MIN_LOW_CYCLES = 29,
   parameter int FIRST_CHECKED = 3
@@ -14,6 +15,7 @@ module stretch_equal #(
   logic base_port_rst_n;
   logic patched_rst_n;
   logic patched_port_rst_n;
+  logic patched_far_port_rst_n;
 
   che_reset_sync_base u_base (
     .clk(clk),
@@ -24,13 +26,15 @@ module stretch_equal #(
   );
 
   che_reset_sync #(
-    .HOLD_CYCLES(HOLD_CYCLES)
+    .HOLD_CYCLES(HOLD_CYCLES),
+    .FAR_PORT_COPY(FAR_PORT_COPY)
   ) u_patched (
     .clk(clk),
     .rst_n_in(rst_n_in),
     .scan_mode(scan_mode),
     .rst_n_out(patched_rst_n),
-    .port_rst_n_out(patched_port_rst_n)
+    .port_rst_n_out(patched_port_rst_n),
+    .far_port_rst_n_out(patched_far_port_rst_n)
   );
 
   // Input monitor
@@ -56,11 +60,12 @@ module stretch_equal #(
     end
   end
 
-  // Outputs
+  // Outputs, the far port copy against the base unit's port copy
   always_comb begin
     if (cycles >= FIRST_CHECKED) begin
       equal_logic: assert (patched_rst_n == base_rst_n);
       equal_port: assert (patched_port_rst_n == base_port_rst_n);
+      equal_far: assert (patched_far_port_rst_n == base_port_rst_n);
     end
   end
 
