@@ -53,7 +53,8 @@ reason = "the record format leaves atom_tdata bits 63:47 zero"
 scheme = "synchroniser"
 from = ["u_ring.config_request", "u_ring.config_ack", "u_ring.ctrl_enable", "u_ring.kernel_request",
         "u_ring.kernel_done_flag", "u_ring.mirror_request", "u_ring.mirror_ack", "u_core_rst_sync.logic_copy"]
-reason = "request and acknowledge toggles, the enable level and the core's reset state, each through two stages"
+gated_by = ["u_core_rst_sync.logic_copy"]
+reason = "request and acknowledge toggles, the enable level and the core's reset state, each through two stages. The core's synchronizers clear on the core reset copy, which the reset stretch loads through an AND, so it is named as their clear"
 
 [[crossing]]
 scheme = "qualified"
