@@ -23,9 +23,7 @@ module che_fma (
   assign align_raw = $signed({3'b000, a[30:23]}) + $signed({3'b000, b[30:23]})
                    - $signed({3'b000, c[30:23]}) - 11'sd100;
 
-  logic [31:0] s1_product_low;
-  logic [31:0] s1_product_middle;
-  logic [31:0] s1_product_high;
+  logic [27:0] s1_part [6];
   logic        s1_product_zero;
   logic [23:0] s1_c_mantissa;
   logic [6:0]  s1_align;
@@ -35,10 +33,12 @@ module che_fma (
   logic        s1_product_sign;
   logic        s1_c_sign;
 
+  // The product of the significands is formed as six parts, one for each nibble of b's, and summed in stage 2.
+  // A 24x4 part fits the 625 ps clock with its operands' wires; a 24x8 byte part did not.
   always_ff @(posedge clk) begin
-    s1_product_low <= a_mantissa * b_mantissa[7:0];
-    s1_product_middle <= a_mantissa * b_mantissa[15:8];
-    s1_product_high <= a_mantissa * b_mantissa[23:16];
+    for (int k = 0; k < 6; k++) begin
+      s1_part[k] <= 28'(a_mantissa) * 28'(b_mantissa[4*k +: 4]);
+    end
     s1_product_zero <= a_zero | b_zero;
     s1_c_mantissa <= c_zero ? 24'd0 : {1'b1, c[22:0]};
     s1_product_sign <= a[31] ^ b[31];
@@ -72,7 +72,8 @@ module che_fma (
     if (s1_product_zero) begin
       s2_product <= 48'd0;
     end else begin
-      s2_product <= {16'd0, s1_product_low} + {8'd0, s1_product_middle, 8'd0} + {s1_product_high, 16'd0};
+      s2_product <= 48'(s1_part[0]) + (48'(s1_part[1]) << 4) + (48'(s1_part[2]) << 8) + (48'(s1_part[3]) << 12)
+                  + (48'(s1_part[4]) << 16) + (48'(s1_part[5]) << 20);
     end
     s2_c_window <= c_shifted[97:24];
     s2_c_sticky <= |c_shifted[23:0];

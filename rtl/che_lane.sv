@@ -108,45 +108,35 @@ module che_lane #(
     endcase
   end
 
-  // Form the partial products, each coefficient split into a low and a high byte
+  // Form the partial products, each coefficient split into four nibbles, the top one signed. A nibble product
+  // is shallow enough for 625 ps; the join below sums the four parts.
   logic [1:0] op2;
   logic [31:0] point2;
   logic signed [16:0] sum2_re;
   logic signed [16:0] sum2_im;
-  logic signed [26:0] low_rr;
-  logic signed [26:0] low_ii;
-  logic signed [26:0] low_ri;
-  logic signed [26:0] low_ir;
-  logic signed [25:0] high_rr;
-  logic signed [25:0] high_ii;
-  logic signed [25:0] high_ri;
-  logic signed [25:0] high_ir;
-  logic signed [8:0] c1_re_low;
-  logic signed [8:0] c1_im_low;
-  logic signed [7:0] c1_re_high;
-  logic signed [7:0] c1_im_high;
-
-  assign c1_re_low = {1'b0, c1_re[7:0]};
-  assign c1_im_low = {1'b0, c1_im[7:0]};
-  assign c1_re_high = c1_re[15:8];
-  assign c1_im_high = c1_im[15:8];
+  logic signed [21:0] part_rr [4];
+  logic signed [21:0] part_ii [4];
+  logic signed [21:0] part_ri [4];
+  logic signed [21:0] part_ir [4];
 
   always_ff @(posedge lane_clk) begin
     op2 <= op1;
     point2 <= point1;
     sum2_re <= sum1_re;
     sum2_im <= sum1_im;
-    low_rr <= x1_re * c1_re_low;
-    low_ii <= x1_im * c1_im_low;
-    low_ri <= x1_re * c1_im_low;
-    low_ir <= x1_im * c1_re_low;
-    high_rr <= x1_re * c1_re_high;
-    high_ii <= x1_im * c1_im_high;
-    high_ri <= x1_re * c1_im_high;
-    high_ir <= x1_im * c1_re_high;
+    for (int k = 0; k < 3; k++) begin
+      part_rr[k] <= 22'(x1_re * signed'({1'b0, c1_re[4*k +: 4]}));
+      part_ii[k] <= 22'(x1_im * signed'({1'b0, c1_im[4*k +: 4]}));
+      part_ri[k] <= 22'(x1_re * signed'({1'b0, c1_im[4*k +: 4]}));
+      part_ir[k] <= 22'(x1_im * signed'({1'b0, c1_re[4*k +: 4]}));
+    end
+    part_rr[3] <= 22'(x1_re * signed'(c1_re[15:12]));
+    part_ii[3] <= 22'(x1_im * signed'(c1_im[15:12]));
+    part_ri[3] <= 22'(x1_re * signed'(c1_im[15:12]));
+    part_ir[3] <= 22'(x1_im * signed'(c1_re[15:12]));
   end
 
-  // Join the two halves of each product
+  // Join the four parts of each product
   logic [1:0] op3;
   logic [31:0] point3;
   logic signed [16:0] sum3_re;
@@ -156,15 +146,19 @@ module che_lane #(
   logic signed [33:0] product_ri;
   logic signed [33:0] product_ir;
 
+  function automatic logic signed [33:0] join4(input logic signed [21:0] part [4]);
+    join4 = 34'(part[0]) + (34'(part[1]) <<< 4) + (34'(part[2]) <<< 8) + (34'(part[3]) <<< 12);
+  endfunction
+
   always_ff @(posedge lane_clk) begin
     op3 <= op2;
     point3 <= point2;
     sum3_re <= sum2_re;
     sum3_im <= sum2_im;
-    product_rr <= 34'(low_rr) + (34'(high_rr) <<< 8);
-    product_ii <= 34'(low_ii) + (34'(high_ii) <<< 8);
-    product_ri <= 34'(low_ri) + (34'(high_ri) <<< 8);
-    product_ir <= 34'(low_ir) + (34'(high_ir) <<< 8);
+    product_rr <= join4(part_rr);
+    product_ii <= join4(part_ii);
+    product_ri <= join4(part_ri);
+    product_ir <= join4(part_ir);
   end
 
   // Add the complex parts, with the coefficient conjugated for a correlation
