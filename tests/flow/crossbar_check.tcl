@@ -21,12 +21,18 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Scan input and enable of a scan flop. A scan link runs only in shift mode at 200 MHz, so it is no crossbar
+# stage, and the stitch may join flops of distant clock gate branches.
+proc is_scan_pin {iterm} {
+    expr {[[$iterm getMTerm] getName] in {SI SE} && [string match SDF* [[[$iterm getInst] getMaster] getName]]}
+}
+
 # Registers and macros one logic stage away through the data pins, in either direction
 proc stage_ends {inst direction} {
     set ends [dict create]
     set todo {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm isClocked] || [[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}} {
+        if {[$iterm isClocked] || [[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK} || [is_scan_pin $iterm]} {
             continue
         }
         if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
@@ -50,7 +56,7 @@ proc stage_ends {inst direction} {
                 continue
             }
             if {[is_register $other] || [[$other getMaster] isBlock]} {
-                if {!([$iterm isInputSignal] && [$iterm isClocked])} {
+                if {!([$iterm isInputSignal] && ([$iterm isClocked] || [is_scan_pin $iterm]))} {
                     dict set ends $other 1
                 }
                 continue
