@@ -55,14 +55,17 @@ views: gds
 	    $(PNR_DIR)/che.v $(PNR_DIR)/che.spef $(VIEWS_DIR)/
 	cp constraints/che_func.sdc constraints/che_shift.sdc $(VIEWS_DIR)/
 
-# The views as the chip integration uses them, against a sign-off timing run of the same layout, and the
-# abstract's pins against the pin tables of the integration guide
+# The views as the chip integration uses them, against a sign-off timing run of the same layout at each grade,
+# and the abstract's pins against the pin tables of the integration guide
 VIEWS_CHECK_DIR = $(BUILD)/views_check
 
 views-check: views
 	$(SIGNOFF) -D layout=$(PNR_DIR) --only slack -j 2 --out $(VIEWS_CHECK_DIR)/signoff
 	VIEWS_TIMER='$(VIEWS_TIMER)' $(PYTHON_EXE) tests/views/check_views.py $(VIEWS_DIR) \
 	    --signoff $(VIEWS_CHECK_DIR)/signoff --work $(VIEWS_CHECK_DIR)
+	$(SIGNOFF_1600) -D layout=$(PNR_DIR) --only slack -j 2 --out $(VIEWS_CHECK_DIR)/signoff_1600
+	VIEWS_CORE_PERIOD_PS=625 VIEWS_TIMER='$(VIEWS_TIMER)' $(PYTHON_EXE) tests/views/check_views.py $(VIEWS_DIR) \
+	    --signoff $(VIEWS_CHECK_DIR)/signoff_1600 --work $(VIEWS_CHECK_DIR)/grade_1600
 	$(MAKE) pin-check
 
 PIN_LEF ?= $(PNR_DIR)/che.lef

@@ -15,9 +15,11 @@ read_verilog $::env(VIEWS_TOP)
 link_design che_top
 puts "top timing: $::env(VIEWS_LIB) at $code in mode $mode"
 
-# Clocks
+# Clocks, at the grade that VIEWS_CORE_PERIOD_PS gives in func mode (680 ps by default)
 if {$mode eq "shift"} {
     set core_period 5000
+} elseif {[info exists ::env(VIEWS_CORE_PERIOD_PS)]} {
+    set core_period $::env(VIEWS_CORE_PERIOD_PS)
 } else {
     set core_period 680
 }
