@@ -216,3 +216,121 @@ written. The last column names the bench check that covers it.
        set), and the sign-off crossings check (scheme qualified). Two limits
        are noted in the testbench guide: the old and the reset set give the
        same records there, and a torn kernel word shows only in the next grid.
+
+Speed grade 1.6 GHz
+-------------------
+
+The plan for the 1.6 GHz grade was read across ordinary operation, limits,
+mode changes and the port budgets before release 2.0's work started. Rows
+SG1 to SG8 are that reading, and SG9 to SG12 are what the work found. The
+last column names the check or run that covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - SG1
+     - The func constraints gave the scan ports half the core period, 312.5
+       ps at 625 ps, below the specification's 340 ps, so the sdc check of
+       ``che_1600`` fails.
+     - serious
+     - Every port budget is the specification's figure in picoseconds, and
+       none follows the period. The func period comes from
+       ``CORE_PERIOD_PS``.
+     - Sign-off's sdc check of ``che_1600`` and ``che``.
+   * - SG2
+     - A leakage goal of 2.07 mW holds SLVT near 15%, short of the 25% cap
+       that 625 ps may need, and ``che`` on the same layout would fail it
+       too.
+     - serious
+     - Both configurations take the leakage that the 25% cap gives, 2.25 mW,
+       derived from l8's measured 1.98 mW and the typical Liberty views
+       before l9 (``scripts/leakage_cap.py``).
+     - Goals of ``che_1600`` and ``che``, and the speed grade run record.
+   * - SG3
+     - The +10 ps setup guard for the SRAMs' typical-only timing was kept
+       only at 680 ps, where a layout closed at 625 ps has about 55 ps more.
+     - serious
+     - ``che_1600`` has the goal ``setup_slack_ns`` at least 0.010.
+     - Goals of ``che_1600``.
+   * - SG4
+     - With 625 ps missed and listed, ``--release`` on ``che_1600`` cannot
+       pass, and make stops before ``che`` gets a verdict.
+     - serious
+     - ``make signoff`` runs both configurations side by side and fails
+       only after both have ended. ``SIGNOFF_1600_FLAGS`` can keep
+       ``--release`` from ``che_1600`` alone.
+     - The release run record of release 2.0.
+   * - SG5
+     - Release 1.4's commit lacks ``che_1600.limits.toml``, so in a clone of
+       main its first sign-off fails the lock check.
+     - serious
+     - An older release builds in its own checkout with the current lock
+       copied in (ECOs, Building release 1.4).
+     - ``signoff lock`` in a checkout of 4ef51ad with the current lock:
+       LOCK PASS, 73 locked files.
+   * - SG6
+     - 625 ps divides the ring's 5 ns, so a bench at 625 ps tests every
+       crossing at one clock alignment.
+     - minor
+     - The 1.6 GHz bench runs at 0.624 ns, within 1% of the grade, and the
+       short-reset test runs at 624 ps as well as 625 and 680 ps.
+     - Bench runs of ``che_1600`` (``design_1600.json``) and
+       ``make short-reset-grades``.
+   * - SG7
+     - A master that acts on a registered ``atom_tready`` a cycle late sends
+       a record twice.
+     - minor
+     - The atom stream's ready path stays unregistered. It met 625 ps with
+       +19.7 ps at sign-off on l9, so no skid buffer was needed.
+     - Locked bench, back-pressure runs, at both grades.
+   * - SG8
+     - The macro powers for IR drop are the 1.47 GHz figures, about 9% low
+       at 1.6 GHz.
+     - minor
+     - ``che_1600.limits.toml`` scales them by 680 / 625.
+     - IR drop check of ``che_1600``.
+   * - SG9
+     - The core reset stretch of eight cycles (5.44 ns at 680 ps) is 5.0 ns
+       at 625 ps, below the 5.36 ns that the ring's synchronizer needs.
+     - serious
+     - The stretch is derived at both grades and set to nine cycles.
+     - ``make reset-proof`` (the width script fails with eight), and the
+       short-reset test, which fails 32 cases with eight.
+   * - SG10
+     - ``atom_tvalid`` is gated by the port reset copy at the reset pin on
+       the west edge, and the wire to the east edge misses the 340 ps output
+       budget at 625 ps. Registering the port in the atom output unit makes
+       it fall a cycle late in reset, which the interface forbids.
+     - serious
+     - A third reset copy from the same synchronizer stage gates
+       ``atom_tvalid`` alone.
+     - Reset stretch proofs (the third copy equal to the others in every
+       step), locked bench resets runs.
+   * - SG11
+     - At 625 ps the fixed 340 ps scan budget leaves 285 ps for the wire
+       from a ``scan_in`` pin to a chain head across the die (the trial's
+       worst sign-off path, +7.6 ps).
+     - moderate
+     - The stitch starts each chain at the end nearer its scan pins.
+     - Sign-off slack of ``che_1600``, speed grade run record.
+   * - SG12
+     - ``make sim`` ran every bench entry as one run and passed whatever the
+       bench printed.
+     - moderate
+     - Each entry runs alone and passes only on a final ``BENCH PASS``.
+     - ``make sim`` with an unknown test fails.
+   * - SG13
+     - The crossbar check walked through scan inputs, so a scan link between
+       distant clock gate branches (214.4 um on l9) counted as a crossbar
+       stage, although it only shifts at 200 MHz.
+     - minor
+     - The check leaves SI and SE of scan flops out of its walk. The longest
+       crossbar stage of l9 is 195.5 um.
+     - ``make layout-checks``, and sign-off's fault ``xbar_register_far``,
+       under which the check must still fail.
