@@ -11,7 +11,7 @@ Ports
 =====================  =====  ======  ==========  ===========================================
 port                   dir    width   clock       use
 =====================  =====  ======  ==========  ===========================================
-``core_clk``           in     1                   core clock, 1.47 GHz
+``core_clk``           in     1                   core clock, 1.6 GHz or 1.47 GHz by grade
 ``core_rst_n``         in     1       async       core reset, active low
 ``pilot_tvalid``       in     1       core_clk    pilot stream, AXI4-Stream slave
 ``pilot_tready``       out    1       core_clk
@@ -38,6 +38,10 @@ port                   dir    width   clock       use
 Both AXI4-Stream ports follow the standard handshake: a beat moves at a rising
 edge of ``core_clk`` where valid and ready are both high, and a master holds
 its beat until it moves. ``pilot_tready`` does not wait on ``pilot_tvalid``.
+
+The 1.6 GHz and the 1.47 GHz grade are the same block and differ only in the
+``core_clk`` period. Every port has the same function and the same latency
+in ``core_clk`` cycles at both grades and as in release 1.4.
 
 Pilot stream
 ------------
@@ -239,14 +243,14 @@ cycles and covers two synchronizer stages of the core. The two resets may
 overlap in any way. Hold ``scan_mode`` and ``scan_en`` low in normal
 operation.
 
-``core_rst_n`` has no minimum width in release 1.4 (layout l8 with ECO 2).
-Any low pulse that the core's first synchronizer stage samples at one
-``core_clk`` edge is a full core reset. The synchronizer then holds the core
-in reset for at least eight ``core_clk`` cycles (5.44 ns), which is longer
-than a ``ring_clk`` period plus the set-up, hold and clock uncertainty of the
-ring's synchronizer (5.36 ns), so the ring always sees the reset and sends
-its committed set again. A pulse of eight cycles or more leaves reset at the
-third edge after the pin rises, as before. A pulse that falls between two
-edges is not sampled and has no effect. Release 1.3 (layout l8 alone) needs
-20 ns on ``core_rst_n`` as well, because a shorter core reset can be missed
-by the ring and leave the next grid unstarted.
+``core_rst_n`` has no minimum width. Any low pulse that the core's first
+synchronizer stage samples at one ``core_clk`` edge is a full core reset. The
+synchronizer then holds the core in reset for at least nine ``core_clk``
+cycles (5.625 ns at 1.6 GHz, 6.12 ns at 1.47 GHz), which is longer than a
+``ring_clk`` period plus the set-up, hold and clock uncertainty of the ring's
+synchronizer and a distortion allowance (5.36 ns), so the ring always sees
+the reset and sends its committed set again. A pulse of nine cycles or more
+leaves reset at the third edge after the pin rises. A pulse that falls
+between two edges is not sampled and has no effect. Release 1.4 held the
+core for eight cycles, which is enough at 1.47 GHz only, and release 1.3
+needs 20 ns on ``core_rst_n``.

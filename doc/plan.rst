@@ -12,8 +12,9 @@ programmed atom count (1 to 12), or when the strongest remaining peak falls
 below the programmed threshold. One 46-bit record for each path leaves on the
 atom stream.
 
-The block is one flat hard macro (``che``) in ASAP7, closed at 680 ps on the
-core clock. Everything that the ports and registers show is in the interface
+The block is one flat hard macro (``che``) in ASAP7, closed at 625 ps on the
+core clock (the 1.6 GHz grade), and the same layout serves the 1.47 GHz grade
+at 680 ps. Everything that the ports and registers show is in the interface
 description (Binnacle-CHE interface, all sections). This document gives the
 arithmetic that the reference model and the RTL share bit for bit, the
 processing order, the memories, the clocks and the floorplan.
@@ -334,7 +335,7 @@ macros in 35% or less, so the gates save about 42 mW.
 Clocks and resets
 -----------------
 
-``core_clk`` (1.47 GHz) clocks everything but the ring node, which runs on
+``core_clk`` (1.6 GHz, or 1.47 GHz in the slower grade) clocks everything but the ring node, which runs on
 ``ring_clk`` (200 MHz). The two are asynchronous. Every signal that crosses
 goes through a two-stage synchronizer (``che_sync``), and data that crosses
 with it is held stable from before the request until after the
@@ -357,19 +358,24 @@ clock gates' override, and the other drives only the gates of
 ``pilot_tready``, ``atom_tvalid`` and ``ring_out_valid``. Both copies load at
 the same edge, so the ports and the logic enter and leave reset together, and
 every path from them is timed like any other register's. The port copy's low
-fanout keeps the port gates off the reset tree's delay. Clock gates
+fanout keeps the port gates off the reset tree's delay. Since RTL 2.0 the
+core's synchronizer loads a third copy from the same stage for
+``atom_tvalid`` alone, because the synchronizer stands at the west edge and
+the atom stream leaves at the east, and 340 ps after the clock leave no room
+for that wire at 625 ps. Clock gates
 (``che_clock_gate``) are forced open while their domain is in reset, so that
 registers behind a closed gate still take their synchronous reset. A reset of
 20 ns holds every core register in reset for at least 26 core edges and every
 ring register for at least three ring edges, which covers the two
 synchronizer stages of the other domain and one handshake step.
 
-In release 1.4 (ECO 2) the core's synchronizer also holds both copies low for
-at least eight core cycles after any pulse that its second stage takes, with
-a thermometer of seven flops behind that stage. Eight cycles (5.44 ns) cover
-a ring period and the set-up, hold and uncertainty of the ring's
-synchronizer, so a core reset of any width reaches the ring. The ring's
-synchronizer is unchanged.
+The core's synchronizer also holds its copies low for at least nine core
+cycles after any pulse that its second stage takes, with a thermometer of
+eight flops behind that stage. Nine cycles (5.625 ns at 625 ps) cover a ring
+period, the set-up, hold and uncertainty of the ring's synchronizer and a
+100 ps distortion allowance (5.36 ns), so a core reset of any width reaches
+the ring. Release 1.4 (ECO 2) held them for eight cycles, which covers that
+width at 680 ps only. The ring's synchronizer has no stretch.
 
 Scan and modes
 --------------
@@ -377,8 +383,8 @@ Scan and modes
 The design is full scan with mux-D scan flops, stitched by location after
 global placement: 15 chains on ``core_clk`` and one on ``ring_clk``, so that no
 chain crosses a domain. The reset synchronizers' flops stay out of the chains, so that no chain
-passes through a synchronizer. The thermometer flops of
-ECO 2 follow the second stage, so they are ordinary core registers and are on
+passes through a synchronizer. The thermometer flops
+of the reset stretch follow the second stage, so they are ordinary core registers and are on
 the chains. In mode ``shift`` both clock pins
 run at 200 MHz and ``scan_en`` and ``scan_mode`` are held at 1 by case
 analysis. In mode ``func`` both are held at 0. ``scan_mode`` also bypasses the
@@ -388,7 +394,7 @@ that hold repair sees the shift paths.
 Clock and supply budgets
 ------------------------
 
-A core cycle of 680 ps at SS (0.63 V, 100 C) is spent as follows on a
+A core cycle of 625 ps at SS (0.63 V, 100 C) is spent as follows on a
 register-to-register path:
 
 ====================================  ========
@@ -397,12 +403,16 @@ item                                  ps
 clock-to-output of a DFFHQN flop      about 90
 setup of the capturing flop           about 20
 setup uncertainty                     20
-5% late derate on a 550 ps path       about 28
-logic and wire                        about 520
+5% late derate on a 500 ps path       about 25
+logic and wire                        about 470
 ====================================  ========
 
 Synthesis aims at 85% of the period, so that placement, the clock tree and
-the scan muxes find about 100 ps left. The clock tree may add at most 380 ps
+the scan muxes find about 95 ps left. The deepest stages are multiplies, so
+each is cut into parts no wider than a nibble of one factor (the lanes'
+18x16 products as four 18x5 parts, the refit's 24x24 significand product as
+six 24x4 parts), and the next stage, which only adds, sums them. The same
+layout runs at 680 ps with 55 ps more on every path. The clock tree may add at most 380 ps
 of insertion and 60 ps of skew, counting the macros' clock pins, because the
 port budgets count from the registers' mean clock arrival and skew comes off
 every path.
