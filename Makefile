@@ -96,16 +96,17 @@ power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_RUN) --out $(BUILD)/power_breakdown.rst
 
 # Every check the project relies on, from a clean build: the layout, the project's own scripts, then sign-off
-# of the one layout at both speed grades, side by side, each whatever the other's verdict.
+# of the one layout at both speed grades, side by side. Every check runs whatever the verdict of another, and
+# the target fails if any one does.
 signoff: clean
 	$(MAKE) gds views
-	$(MAKE) model-check xprop mutant-proof sram-gate-proof reset-proof short-reset-grades scan-flush layout-checks \
-	    equiv views-check
-	python3 tests/flow/slvt_share.py $(PNR_DIR)/8_final.def
 	mkdir -p build/signoff
+	status=0; \
+	$(MAKE) -k model-check xprop mutant-proof sram-gate-proof reset-proof short-reset-grades scan-flush \
+	    layout-checks equiv views-check || status=1; \
+	python3 tests/flow/slvt_share.py $(PNR_DIR)/8_final.def || status=1; \
 	$(SIGNOFF_1600) -j $(SIGNOFF_CORES) $(SIGNOFF_1600_FLAGS) > build/signoff/che_1600.log 2>&1 & fast=$$!; \
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/che.log 2>&1 & slow=$$!; \
-	status=0; \
 	wait $$fast || status=1; \
 	wait $$slow || status=1; \
 	cat build/signoff/che_1600.log build/signoff/che.log; \
