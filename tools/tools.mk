@@ -193,3 +193,15 @@ endpoint-classes:
 	    --title "Setup endpoints of $(CLASS_STAGE) ($(CLASS_PARASITICS)) below $(CLASS_SLACK) ps" \
 	    > $(BUILD)/classes_$(CLASS_NAME).rst
 	cat $(BUILD)/classes_$(CLASS_NAME).rst
+
+# Exact products of one lane against the integer product, with random and extreme operands
+LANE_RTL_DIR ?= rtl
+
+.PHONY: lane-check
+lane-check:
+	mkdir -p $(BUILD)/lane_check
+	printf '%s\n' $(LANE_RTL_DIR)/che_pkg.sv $(LANE_RTL_DIR)/che_clock_gate.sv $(LANE_RTL_DIR)/che_lane.sv \
+	    tb/models/ICGx1_ASAP7_75t_L.v tests/lane/che_lane_products_tb.sv > $(BUILD)/lane_check/files.f
+	poppy sim -f $(BUILD)/lane_check/files.f --top che_lane_products_tb --seed $(SIM_SEED) \
+	    +seed=$(SIM_SEED) > $(BUILD)/lane_check/run.log 2>&1; \
+	    cat $(BUILD)/lane_check/run.log; grep -q '^LANE PRODUCTS PASS' $(BUILD)/lane_check/run.log
