@@ -102,8 +102,8 @@ signoff: clean
 	$(MAKE) gds views
 	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) -k model-check xprop mutant-proof sram-gate-proof reset-proof short-reset-grades scan-flush \
-	    layout-checks equiv views-check || status=1; \
+	$(MAKE) -k model-check xprop mutant-proof sram-gate-proof reset-proof short-reset-grades lane-check \
+	    scan-flush layout-checks equiv views-check || status=1; \
 	python3 tests/flow/slvt_share.py $(PNR_DIR)/8_final.def || status=1; \
 	$(SIGNOFF_1600) -j $(SIGNOFF_CORES) $(SIGNOFF_1600_FLAGS) > build/signoff/che_1600.log 2>&1 & fast=$$!; \
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/che.log 2>&1 & slow=$$!; \

@@ -76,6 +76,11 @@ echo "ci: short core resets"
 make short-reset-grades > build/ci/short_reset.log 2>&1
 gate short_reset $? "$(grep -E 'SHORT RESET' build/ci/short_reset.log | tr '\n' ' ')"
 
+# Check one lane's products against exact integer products
+echo "ci: lane products"
+make lane-check > build/ci/lane_check.log 2>&1
+gate lane_check $? "$(grep -E 'LANE PRODUCTS' build/ci/lane_check.log | tail -1)"
+
 # Prove each SRAM wrapper with its clock gate equal to the ungated wrapper
 echo "ci: SRAM clock gate proofs"
 make sram-gate-proof > build/ci/sram_gate_proof.log 2>&1
