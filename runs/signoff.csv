@@ -2,19 +2,35 @@ name,figure,value
 che,bench_bank_conflicts,0
 che,bench_grid_cycles,50980
 che,bench_pass_efficiency_pct,100
-che,cell_area_um2,14623.4
+che,cell_area_um2,15333.6
 che,core_area_um2,40431.6
 che,die_area_um2,42587.4
-che,excepted_endpoints,5586
+che,excepted_endpoints,5588
 che,exceptions,10
-che,hold_slack_ns,0.005843
+che,hold_slack_ns,0.006555
 che,max_delays_ns,5.68
 che,period_ns,0.68
-che,power_mw,94.68
-che,setup_slack_ns,0.018235
-che,synth_cells,79798
-che,timed_endpoints,74594
-che,wire_length_um,712685
+che,power_mw,96.7726
+che,setup_slack_ns,0.067721
+che,synth_cells,84025
+che,timed_endpoints,77429
+che,wire_length_um,754994
+che_1600,bench_bank_conflicts,0
+che_1600,bench_grid_cycles,50980
+che_1600,bench_pass_efficiency_pct,100
+che_1600,cell_area_um2,15333.6
+che_1600,core_area_um2,40431.6
+che_1600,die_area_um2,42587.4
+che_1600,excepted_endpoints,5588
+che_1600,exceptions,10
+che_1600,hold_slack_ns,0.006555
+che_1600,max_delays_ns,5.625
+che_1600,period_ns,0.625
+che_1600,power_mw,104.832
+che_1600,setup_slack_ns,0.012721
+che_1600,synth_cells,84025
+che_1600,timed_endpoints,77429
+che_1600,wire_length_um,754994
 che_eco2,bench_bank_conflicts,0
 che_eco2,bench_grid_cycles,50980
 che_eco2,bench_pass_efficiency_pct,100
