@@ -91,9 +91,10 @@ sram-gate-proof:
 
 # Power by unit, cell role and clock gating, from a sign-off run's power figures
 POWER_RUN ?= build/signoff/che
+POWER_LIMITS ?= signoff/che.limits.toml
 
 power-breakdown:
-	python3 scripts/power_breakdown.py $(POWER_RUN) --out $(BUILD)/power_breakdown.rst
+	python3 scripts/power_breakdown.py $(POWER_RUN) --limits $(POWER_LIMITS) --out $(BUILD)/power_breakdown.rst
 
 # Every check the project relies on, from a clean build: the layout, the project's own scripts, then sign-off
 # of the one layout at both speed grades, side by side. Every check runs whatever the verdict of another, and
