@@ -279,3 +279,13 @@ otherwise. A dash marks a figure that the run did not produce.
      - 84,025 (synthesis), 891 spare cells in layout
      - 15,334 (sign-off)
      - ``l9_speed_grade.rst``, ``signoff_l9.txt``, ``power_breakdown_2_0.rst``
+   * - l9, release 2.0
+     - rebuilt from a clean clone of a8bf5c0 (DEF byte for byte as the working build and CI), views, own checks (all passed but the views check, on one port by 0.1 ps), sign-off with the release bars: SIGNOFF PASS for ``che_1600`` (29 passed) and ``che`` (30 passed, faults 8 of 8)
+     - +12.7 at 625 ps, +67.7 at 680 ps (sign-off)
+     - 0
+     - +6.6 (sign-off, shift FF)
+     - as l9
+     - 0 (router and sign-off DRC)
+     - 84,025 (synthesis), 891 spare cells in layout
+     - 15,334 (sign-off)
+     - ``signoff_release_2_0.txt``, ``l9_speed_grade.rst``

@@ -198,6 +198,19 @@ DRC                         0                           0
 The drop is higher at 625 ps because the macro powers of ``che_1600`` are
 scaled by 680 / 625 and the cells switch more often.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of a8bf5c0
+beside the locked limits, with HOME unset, from 02:49 to 04:17 UTC
+(``signoff_release_2_0.txt``). It rebuilt l9 byte for byte (DEF md5
+2c1665f7...) and printed SIGNOFF PASS for ``che_1600`` (29 passed) and
+``che`` (30 passed, faults 8 of 8), with the same figures as above. Every
+project check passed but the views check (below), so the target ended with
+exit 2. The views check stopped at its 680 ps part, and its 625 ps part and
+the pin check were then run by hand on the same build: the views check
+failed on the same port, and the pin check passed.
+
 Worst paths at 625 ps
 ---------------------
 
