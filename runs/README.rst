@@ -239,3 +239,53 @@ otherwise. A dash marks a figure that the run did not produce.
      - 79,798 (synthesis), 23 of the 814 spare cells rewired
      - 14,623 (sign-off)
      - ``signoff_release_1_4.txt``, ``eco2_reset_stretch.rst``
+   * - trial at 625 ps, release 1.4's RTL with ECO 2 folded (22c762d), l8's flow
+     - synthesis, placement, tree, global and detailed routing, finish; sign-off timing of ``che_1600`` only
+     - +7.6 at 625 ps (sign-off), -75.5 after the tree, -80.5 on global routes before repair (flow)
+     - -57.0 after the tree (flow)
+     - +9.3 (sign-off, FF)
+     - 1,250 edges over adjusted capacity after the global route repair, all with free tracks
+     - 0 (router)
+     - 82,269 (synthesis)
+     - -
+     - ``l9_speed_grade.rst``
+   * - a1: trial with the scan chains turned toward their pins (8e39163)
+     - as the trial, then a whole sign-off of ``che_1600`` outside a release (all passed but crossings, mended in c1644d7, and record)
+     - +12.6 at 625 ps (sign-off), -70.5 after the tree (flow)
+     - -
+     - +8.8 (sign-off, shift FF)
+     - 1,192 edges over adjusted capacity, all with free tracks
+     - 0 (router and sign-off DRC)
+     - 82,269 (synthesis)
+     - -
+     - ``l9_speed_grade.rst``
+   * - a2: RTL with the nine-cycle reset stretch and the atom port's reset copy (d068116)
+     - through finish; sign-off timing of ``che_1600``
+     - +16.4 at 625 ps (sign-off), -38.4 after the tree (flow)
+     - -
+     - +8.2 (sign-off, FF)
+     - 1,238 edges over adjusted capacity, all with free tracks
+     - 0 (router)
+     - 81,322 (synthesis)
+     - -
+     - ``l9_speed_grade.rst``
+   * - l9 (a3): RTL 2.0 with the nibble parts in the lanes' and the FMA's multiplies (542c270), release 2.0 candidate
+     - finish, GDS, views, own checks (views check failed on one port by 0.1 ps), whole sign-off of ``che_1600`` and ``che`` in the working build with ``--record``: SIGNOFF PASS for both
+     - +12.7 at 625 ps, +67.7 at 680 ps (sign-off), +1.7 after the tree (flow)
+     - 0
+     - +6.6 (sign-off, shift FF)
+     - 2,107 edges over adjusted capacity after the global route repair, all with free tracks
+     - 0 (router and sign-off DRC)
+     - 84,025 (synthesis), 891 spare cells in layout
+     - 15,334 (sign-off)
+     - ``l9_speed_grade.rst``, ``signoff_l9.txt``, ``power_breakdown_2_0.rst``
+   * - l9, release 2.0
+     - rebuilt from a clean clone of a8bf5c0 (DEF byte for byte as the working build and CI), views, own checks (all passed but the views check, on one port by 0.1 ps), sign-off with the release bars: SIGNOFF PASS for ``che_1600`` (29 passed) and ``che`` (30 passed, faults 8 of 8)
+     - +12.7 at 625 ps, +67.7 at 680 ps (sign-off)
+     - 0
+     - +6.6 (sign-off, shift FF)
+     - as l9
+     - 0 (router and sign-off DRC)
+     - 84,025 (synthesis), 891 spare cells in layout
+     - 15,334 (sign-off)
+     - ``signoff_release_2_0.txt``, ``l9_speed_grade.rst``
