@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_1600_FLAGS ?= $(SIGNOFF_FLAGS)
 
-.PHONY: reset-proof short-reset-grades
+.PHONY: reset-proof short-reset-grades retime-proof
 .PHONY: all test ci model-check bench-check mutant-proof early gds picture views views-check pin-check sram-gate-proof power-breakdown signoff clean
 
 all: gds
@@ -56,17 +56,20 @@ views: gds
 	cp constraints/che_func.sdc constraints/che_shift.sdc $(VIEWS_DIR)/
 
 # The views as the chip integration uses them, against a sign-off timing run of the same layout at each grade,
-# and the abstract's pins against the pin tables of the integration guide
+# and the abstract's pins against the pin tables of the integration guide. Every part runs whatever the verdict
+# of another, and the target fails if any one does.
 VIEWS_CHECK_DIR = $(BUILD)/views_check
 
 views-check: views
-	$(SIGNOFF) -D layout=$(PNR_DIR) --only slack -j 2 --out $(VIEWS_CHECK_DIR)/signoff
+	status=0; \
+	$(SIGNOFF) -D layout=$(PNR_DIR) --only slack -j 2 --out $(VIEWS_CHECK_DIR)/signoff || status=1; \
 	VIEWS_TIMER='$(VIEWS_TIMER)' $(PYTHON_EXE) tests/views/check_views.py $(VIEWS_DIR) \
-	    --signoff $(VIEWS_CHECK_DIR)/signoff --work $(VIEWS_CHECK_DIR)
-	$(SIGNOFF_1600) -D layout=$(PNR_DIR) --only slack -j 2 --out $(VIEWS_CHECK_DIR)/signoff_1600
+	    --signoff $(VIEWS_CHECK_DIR)/signoff --work $(VIEWS_CHECK_DIR) || status=1; \
+	$(SIGNOFF_1600) -D layout=$(PNR_DIR) --only slack -j 2 --out $(VIEWS_CHECK_DIR)/signoff_1600 || status=1; \
 	VIEWS_CORE_PERIOD_PS=625 VIEWS_TIMER='$(VIEWS_TIMER)' $(PYTHON_EXE) tests/views/check_views.py $(VIEWS_DIR) \
-	    --signoff $(VIEWS_CHECK_DIR)/signoff_1600 --work $(VIEWS_CHECK_DIR)/grade_1600
-	$(MAKE) pin-check
+	    --signoff $(VIEWS_CHECK_DIR)/signoff_1600 --work $(VIEWS_CHECK_DIR)/grade_1600 || status=1; \
+	$(MAKE) pin-check || status=1; \
+	exit $$status
 
 PIN_LEF ?= $(PNR_DIR)/che.lef
 
@@ -78,6 +81,10 @@ pin-check:
 reset-proof:
 	python3 eco/proofs/reset_width.py
 	python3 eco/proofs/prove_reset_stretch.py --out $(BUILD)/reset_stretch_proof
+
+# Two-copy proofs that the lanes' and the refit FMA's nibble-part multiplies equal release 1.4's units
+retime-proof:
+	python3 tests/retime/prove_retime.py --out $(BUILD)/retime_proof
 
 # Short core resets at both grades, and at 624 ps, which drifts against ring_clk
 short-reset-grades:
@@ -104,7 +111,7 @@ signoff: clean
 	mkdir -p build/signoff
 	status=0; \
 	$(MAKE) -k model-check xprop mutant-proof sram-gate-proof reset-proof short-reset-grades lane-check \
-	    scan-flush layout-checks equiv views-check || status=1; \
+	    retime-proof scan-flush layout-checks equiv views-check || status=1; \
 	python3 tests/flow/slvt_share.py $(PNR_DIR)/8_final.def || status=1; \
 	$(SIGNOFF_1600) -j $(SIGNOFF_CORES) $(SIGNOFF_1600_FLAGS) > build/signoff/che_1600.log 2>&1 & fast=$$!; \
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/che.log 2>&1 & slow=$$!; \

@@ -81,6 +81,11 @@ echo "ci: lane products"
 make lane-check > build/ci/lane_check.log 2>&1
 gate lane_check $? "$(grep -E 'LANE PRODUCTS' build/ci/lane_check.log | tail -1)"
 
+# Prove the lanes' and the FMA's multiply stages equal to release 1.4's
+echo "ci: multiply stage proofs"
+make retime-proof > build/ci/retime_proof.log 2>&1
+gate retime_proof $? "$(grep -E 'RETIME PROOF' build/ci/retime_proof.log | tail -1)"
+
 # Prove each SRAM wrapper with its clock gate equal to the ungated wrapper
 echo "ci: SRAM clock gate proofs"
 make sram-gate-proof > build/ci/sram_gate_proof.log 2>&1
