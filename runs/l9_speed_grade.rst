@@ -156,12 +156,12 @@ unit                   proof or test
                        short-reset test at three periods
 ``che``                the same, for the parameters and the third copy's
                        wiring; the locked bench
-``che_lane``           not a pure retiming: the registers between stages 2
-                       and 3 hold other values. Covered by the locked bench
-                       at 0.624 and 0.68 ns, the reference model's checks and
-                       sign-off's mutants and flat equivalence of the netlist
-                       against the new RTL.
-``che_fma``            as ``che_lane``
+``che_lane``           two-copy proof against release 1.4's unit at every
+                       output (``make retime-proof``), with the byte-to-nibble
+                       product identities proved as lemmas; the lane product
+                       check; the locked bench at 0.624 and 0.68 ns, the
+                       reference model's checks and sign-off's mutants
+``che_fma``            the same, without the lane product check
 =====================  =======================================================
 
 Layout l9
@@ -326,11 +326,10 @@ does not read.
 Not checked
 -----------
 
-* The lanes' and the FMA's new multiply stages have no two-copy proof
-  against release 1.4's units. The lanes are held to exact products by
-  ``make lane-check``, and both by the locked bench at both grades, the
-  reference model's checks, sign-off's mutants and the flat proof of the
-  netlist against the new RTL.
+* The two-copy proofs of the lanes' and the FMA's multiply stages
+  (``tests/retime``, 9 of 9 jobs as claimed in 196 s) were added after the
+  release run, in commit 4918ae1, on the same RTL, so the release run did
+  not run them.
 * The reset stretch's nine cycles rest on the same 100 ps distortion
   allowance as release 1.4's eight, which is an estimate. Nine cycles leave
   265.7 ps over the width at 625 ps.
