@@ -1,11 +1,4 @@
-// Two-copy miter of the FMA: release 1.4's che_fma (renamed che_fma_release) and the current che_fma, fed the
-// same inputs on one clock.
-//
-// fill counts the clock cycles since the start, up to 5, so a register of pipeline stage s has been loaded
-// from the inputs once fill >= s. The claim: y is equal in the two copies from fill = 5 on, from any start
-// state of either copy and for any inputs. The stage invariants say which registers agree once their stage
-// has filled; they are asserted, so they are proved, not assumed. CLAIM_ONLY leaves them out (for the
-// controls, whose difference must show at y).
+// FMA two-copy miter
 module che_fma_miter #(
   parameter bit CLAIM_ONLY = 1'b0
 ) (
@@ -18,10 +11,11 @@ module che_fma_miter #(
   logic [31:0] y_gold;
   logic [31:0] y_gate;
 
+  // Release 1.4 and current copies
   che_fma_release gold (.clk, .a, .b, .c, .y(y_gold));
   che_fma gate (.clk, .a, .b, .c, .y(y_gate));
 
-  // Cycles since the start, up to 5
+  // Count cycles up to 5
   logic [2:0] fill = 3'd0;
 
   always_ff @(posedge clk) begin
@@ -30,17 +24,16 @@ module che_fma_miter #(
     end
   end
 
-  // The claim
+  // Compare the output
   always_comb begin
     if (fill == 3'd5) begin
       assert (y_gold == y_gate);
     end
   end
 
-  // Product lemmas (product_lemmas.sv), proved for all operands by their own job and taken here as
-  // assumptions: each byte product of the release copy equals the sum of the current copy's two nibble
-  // products where their operands are equal. The lemma forms its products as the units do, so that Yosys
-  // merges them with the units' own multipliers; the script checks the count of multipliers after the merge.
+  // Assume the product lemmas
+  // The lemma job proves this for all operands. The lemma forms its products with the FMA's own expressions
+  // so that they merge with the copies' multipliers, and the script counts the multipliers after the merge.
   for (genvar k = 0; k < 3; k++) begin : g_lemma
     che_fma_product_lemma #(.ASSUME(1'b1)) u_lemma (
       .a_byte(gold.a_mantissa), .b_byte(gold.b_mantissa[8*k +: 8]),
@@ -48,13 +41,16 @@ module che_fma_miter #(
     );
   end
 
+  // Add two nibble parts
   function automatic logic [35:0] pair(input logic [27:0] low, input logic [27:0] high);
     pair = 36'(low) + (36'(high) << 4);
   endfunction
 
-  // Stage invariants. Stage 1 is the one that changed: release 1.4 forms three byte products of the
-  // significands, the current unit six nibble products, so each byte product equals its two nibble products.
+  // Check the stage invariants
+  // These are assertions, so they are proved and not assumed. The controls leave them out with CLAIM_ONLY,
+  // because their difference must show at y.
   always_comb begin
+    // Sum the nibble parts of stage 1
     if (!CLAIM_ONLY && fill >= 3'd1) begin
       assert (36'(gold.s1_product_low) == pair(gate.s1_part[0], gate.s1_part[1]));
       assert (36'(gold.s1_product_middle) == pair(gate.s1_part[2], gate.s1_part[3]));
@@ -64,15 +60,18 @@ module che_fma_miter #(
       assert (gold.s1_exponent_c == gate.s1_exponent_c && gold.s1_exponent_product == gate.s1_exponent_product);
       assert (gold.s1_product_sign == gate.s1_product_sign && gold.s1_c_sign == gate.s1_c_sign);
     end
+
     if (!CLAIM_ONLY && fill >= 3'd2) begin
       assert (gold.s2_product == gate.s2_product && gold.s2_c_window == gate.s2_c_window);
       assert (gold.s2_c_sticky == gate.s2_c_sticky && gold.s2_exponent == gate.s2_exponent);
       assert (gold.s2_product_sign == gate.s2_product_sign && gold.s2_c_sign == gate.s2_c_sign);
     end
+
     if (!CLAIM_ONLY && fill >= 3'd3) begin
       assert (gold.s3_magnitude == gate.s3_magnitude && gold.s3_sticky == gate.s3_sticky);
       assert (gold.s3_sign == gate.s3_sign && gold.s3_exponent == gate.s3_exponent);
     end
+
     if (!CLAIM_ONLY && fill >= 3'd4) begin
       assert (gold.s4_coarse == gate.s4_coarse && gold.s4_fine == gate.s4_fine);
       assert (gold.s4_sticky == gate.s4_sticky && gold.s4_sign == gate.s4_sign);

@@ -1,14 +1,4 @@
-// Two-copy miter of the lane: release 1.4's che_lane (renamed che_lane_release) and the current che_lane,
-// fed the same inputs. Both clock their registers through their own che_clock_gate with the ICGx1 model.
-//
-// fill counts the rising edges of clk at which the gates are open: those at which the enable was high in the
-// step before, when clk was low and the gate latches were open. Every register of either copy loads at
-// exactly these edges, so a register of pipeline stage s has been loaded from the inputs once fill >= s.
-//
-// The claim: each output is equal in the two copies once fill reaches its stage (product_re and product_im 4,
-// y 5, power 7), from any start state of either copy, for any inputs and any clock. The stage invariants say
-// which registers agree once their stage has filled; they are asserted, so they are proved, not assumed.
-// CLAIM_ONLY leaves them out (for the controls, whose difference must show at a port).
+// Lane two-copy miter
 module che_lane_miter #(
   parameter bit ODD = 1'b0,
   parameter bit CLAIM_ONLY = 1'b0
@@ -27,6 +17,7 @@ module che_lane_miter #(
   logic [31:0] y_gold, y_gate, power_gold, power_gate;
   logic signed [34:0] product_re_gold, product_re_gate, product_im_gold, product_im_gate;
 
+  // Release 1.4 and current copies
   che_lane_release #(.ODD(ODD)) gold (
     .clk, .rst_n, .scan_en, .active, .op, .a, .b, .coef, .factor,
     .y(y_gold), .power(power_gold), .product_re(product_re_gold), .product_im(product_im_gold)
@@ -37,7 +28,9 @@ module che_lane_miter #(
     .y(y_gate), .power(power_gate), .product_re(product_re_gate), .product_im(product_im_gate)
   );
 
-  // Gated edges since the start, up to 7
+  // Count gated edges up to 7
+  // An edge of clk counts only where the enable was high in the step before, when clk was low and the gate
+  // latches were open. Both copies load at exactly these edges, so stage s has filled once fill reaches s.
   logic [2:0] fill = 3'd0;
 
   always_ff @(posedge clk) begin
@@ -46,7 +39,7 @@ module che_lane_miter #(
     end
   end
 
-  // The claim
+  // Compare the ports
   always_comb begin
     if (fill >= 3'd4) begin
       assert (product_re_gold == product_re_gate);
@@ -60,10 +53,9 @@ module che_lane_miter #(
     end
   end
 
-  // Product lemmas (product_lemmas.sv), proved for all operands by their own jobs and taken here as
-  // assumptions: each byte product of the release copy equals the sum of the current copy's two nibble
-  // products where their operands are equal. The lemma forms its products as the units do, so that Yosys
-  // merges them with the units' own multipliers; the script checks the count of multipliers after the merge.
+  // Assume the product lemmas
+  // The lemma jobs prove these for all operands. Each lemma forms its products with the lane's own expressions
+  // so that they merge with the copies' multipliers, and the script counts the multipliers after the merge.
   che_lane_low_lemma #(.ASSUME(1'b1)) u_low_rr (
     .x_byte(gold.x1_re), .c_byte(gold.c1_re[7:0]), .x_nibble(gate.x1_re), .c_nibble(gate.c1_re[7:0])
   );
@@ -89,12 +81,14 @@ module che_lane_miter #(
     .x_byte(gold.x1_im), .c_byte(gold.c1_re[15:8]), .x_nibble(gate.x1_im), .c_nibble(gate.c1_re[15:8])
   );
 
+  // Add two nibble parts
   function automatic logic signed [33:0] pair(input logic signed [21:0] low, input logic signed [21:0] high);
     pair = 34'(low) + (34'(high) <<< 4);
   endfunction
 
-  // Stage invariants. Stage 2 is the one that changed: release 1.4 splits each coefficient into a low and a
-  // high byte, the current lane into four nibbles, so each byte product equals its two nibble products.
+  // Check the stage invariants
+  // These are assertions, so they are proved and not assumed. The controls leave them out with CLAIM_ONLY,
+  // because their difference must show at a port.
   always_comb begin
     if (!CLAIM_ONLY && fill >= 3'd1) begin
       assert (gold.op1 == gate.op1 && gold.point1 == gate.point1);
@@ -102,6 +96,8 @@ module che_lane_miter #(
       assert (gold.c1_re == gate.c1_re && gold.c1_im == gate.c1_im);
       assert (gold.x1_re == gate.x1_re && gold.x1_im == gate.x1_im);
     end
+
+    // Sum the nibble parts of stage 2
     if (!CLAIM_ONLY && fill >= 3'd2) begin
       assert (gold.op2 == gate.op2 && gold.point2 == gate.point2);
       assert (gold.sum2_re == gate.sum2_re && gold.sum2_im == gate.sum2_im);
@@ -114,16 +110,19 @@ module che_lane_miter #(
       assert (34'(gold.high_ri) == pair(gate.part_ri[2], gate.part_ri[3]));
       assert (34'(gold.high_ir) == pair(gate.part_ir[2], gate.part_ir[3]));
     end
+
     if (!CLAIM_ONLY && fill >= 3'd3) begin
       assert (gold.op3 == gate.op3 && gold.point3 == gate.point3);
       assert (gold.sum3_re == gate.sum3_re && gold.sum3_im == gate.sum3_im);
       assert (gold.product_rr == gate.product_rr && gold.product_ii == gate.product_ii);
       assert (gold.product_ri == gate.product_ri && gold.product_ir == gate.product_ir);
     end
+
     if (!CLAIM_ONLY && fill >= 3'd4) begin
       assert (gold.op4 == gate.op4 && gold.point4 == gate.point4);
       assert (gold.sum4_re == gate.sum4_re && gold.sum4_im == gate.sum4_im);
     end
+
     if (!CLAIM_ONLY && fill >= 3'd6) begin
       assert (gold.square_high_re == gate.square_high_re && gold.square_high_im == gate.square_high_im);
       assert (gold.square_low_re == gate.square_low_re && gold.square_low_im == gate.square_low_im);

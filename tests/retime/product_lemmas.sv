@@ -1,14 +1,6 @@
-// Product lemmas of the retimed units. Each module states that a byte product, formed as release 1.4 forms it,
-// equals the sum of the two nibble products that the current unit forms in its place, whenever both are taken
-// of the same operands. The operands of the two sides are separate inputs, so that a miter can bind the byte
-// side to the release copy's registers and the nibble side to the current copy's.
-//
-// With ASSUME = 0 the claims are assertions, and the lemma jobs of prove_retime.py prove them for all input
-// values, one case for each value of the byte. The miters instantiate the same modules with ASSUME = 1, which
-// takes the proved claims as assumptions at the units' own multipliers.
+// Byte and nibble product lemmas
 
-// Lane, low byte: an 18-bit signed operand times the unsigned low byte of a coefficient (che_lane stage 2 of
-// release 1.4), against the byte's two nibbles, both unsigned.
+// Lane low byte
 module che_lane_low_lemma #(
   parameter bit ASSUME = 1'b0
 ) (
@@ -18,20 +10,23 @@ module che_lane_low_lemma #(
   input  logic [7:0]         c_nibble
 );
 
-  // As release 1.4 forms it
+  // Form the release 1.4 product
   logic signed [8:0] c_low;
   logic signed [26:0] product;
 
   assign c_low = {1'b0, c_byte};
   assign product = x_byte * c_low;
 
-  // As the current lane forms it
+  // Form the current nibble parts
   logic signed [21:0] low;
   logic signed [21:0] high;
 
   assign low = 22'(x_nibble * signed'({1'b0, c_nibble[3:0]}));
   assign high = 22'(x_nibble * signed'({1'b0, c_nibble[7:4]}));
 
+  // Compare where the operands agree
+  // The byte and nibble sides take separate operands so that a miter can bind them to its two copies. The
+  // lemma jobs prove the claim with ASSUME 0, and the miters take it as an assumption with ASSUME 1.
   logic same;
   logic holds;
 
@@ -50,8 +45,7 @@ module che_lane_low_lemma #(
 
 endmodule
 
-// Lane, high byte: the same operand times the signed high byte of the coefficient, against its low nibble,
-// unsigned, and its high nibble, signed.
+// Lane high byte
 module che_lane_high_lemma #(
   parameter bit ASSUME = 1'b0
 ) (
@@ -61,20 +55,21 @@ module che_lane_high_lemma #(
   input  logic [7:0]         c_nibble
 );
 
-  // As release 1.4 forms it
+  // Form the release 1.4 product
   logic signed [7:0] c_high;
   logic signed [25:0] product;
 
   assign c_high = c_byte;
   assign product = x_byte * c_high;
 
-  // As the current lane forms it
+  // Form the current nibble parts
   logic signed [21:0] low;
   logic signed [21:0] high;
 
   assign low = 22'(x_nibble * signed'({1'b0, c_nibble[3:0]}));
   assign high = 22'(x_nibble * signed'(c_nibble[7:4]));
 
+  // Compare where the operands agree
   logic same;
   logic holds;
 
@@ -93,8 +88,7 @@ module che_lane_high_lemma #(
 
 endmodule
 
-// FMA: a 24-bit significand times one byte of the other (che_fma stage 1 of release 1.4), against the byte's
-// two nibbles.
+// FMA significand byte
 module che_fma_product_lemma #(
   parameter bit ASSUME = 1'b0
 ) (
@@ -104,18 +98,19 @@ module che_fma_product_lemma #(
   input  logic [7:0]  b_nibble
 );
 
-  // As release 1.4 forms it
+  // Form the release 1.4 product
   logic [31:0] product;
 
   assign product = a_byte * b_byte;
 
-  // As the current FMA forms it
+  // Form the current nibble parts
   logic [27:0] low;
   logic [27:0] high;
 
   assign low = 28'(a_nibble) * 28'(b_nibble[3:0]);
   assign high = 28'(a_nibble) * 28'(b_nibble[7:4]);
 
+  // Compare where the operands agree
   logic same;
   logic holds;
 

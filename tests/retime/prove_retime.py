@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Two-copy proofs that the retimed multiplier stages equal release 1.4.
-
-Each miter job reads release 1.4's unit from git (RELEASE_COMMIT), renamed <unit>_release, beside the current
-unit from rtl/, feeds both the same inputs and asserts every output equal once the pipeline has filled. Stage
-invariants in the miter (asserted, so proved) make the claim inductive; yosys-smtbmc with Yices runs a base
-case from the start state and k-induction at the same depth. The lemma jobs prove, one case for each byte
-value, that each byte product of release 1.4 equals the sum of the two nibble products that the current unit
-forms in its place; the miters take these lemmas as assumptions at the units' own multipliers.
-
-Controls must fail: the current unit with one partial-product bit inverted, checked at the ports alone, and a
-lemma with a wrong shift. A job that ends other than as claimed, or that times out, fails the run.
-"""
+"""Multiply stage proofs"""
 
 import argparse
 import concurrent.futures
@@ -28,17 +17,17 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests" / "retime"
 RELEASE_COMMIT = "4ef51ad"
 
-# unit: module header of the release copy, miter top, count of multipliers after the lemmas' products are
-# merged with the copies' own (a lemma whose products drift from the unit's shows as a larger count), count of
-# assumptions, clock model, and further sources
+# Units
+# The multipliers are counted after the lemmas' products have merged with the copies' own. A lemma whose
+# products drift from the unit's then shows as a larger count.
 UNITS = {
-    "che_lane": {"header": "module che_lane #(", "miter": "che_lane_miter", "muls": 36, "assumes": 8,
+    "che_lane": {"header": "module che_lane #(", "miter": "che_lane_miter", "multipliers": 36, "assumptions": 8,
                  "clock": "gated", "extra": ["rtl/che_clock_gate.sv", "tb/models/ICGx1_ASAP7_75t_L.v"]},
-    "che_fma": {"header": "module che_fma (", "miter": "che_fma_miter", "muls": 9, "assumes": 3,
+    "che_fma": {"header": "module che_fma (", "miter": "che_fma_miter", "multipliers": 9, "assumptions": 3,
                 "clock": "plain", "extra": []},
 }
 
-# Deliberate bit errors for the controls: (unit, text in the current unit, replacement)
+# Control bit errors
 BIT_ERRORS = {
     "lane_part_bit": ("che_lane", "    part_rr[3] <= 22'(x1_re * signed'(c1_re[15:12]));\n",
                       "    part_rr[3] <= 22'(x1_re * signed'(c1_re[15:12])) ^ 22'h000020;\n"),
@@ -46,7 +35,7 @@ BIT_ERRORS = {
                      "      s1_part[k] <= (28'(a_mantissa) * 28'(b_mantissa[4*k +: 4])) ^ ((k == 2) ? 28'h200 : 28'h0);\n"),
 }
 
-# Lemmas: module, operand declarations of the tied wrapper, and the connection of one operand set
+# Lemmas with tied operands
 LEMMAS = {
     "lane_low": ("che_lane_low_lemma", "input logic signed [17:0] x, input logic [7:0] c",
                  ".x_byte(x), .c_byte(c), .x_nibble(x), .c_nibble(c)"),
@@ -58,8 +47,9 @@ LEMMAS = {
 LEMMA_ERROR = ("assign holds = 36'(product) == 36'(low) + (36'(high) << 4);",
                "assign holds = 36'(product) == 36'(low) + (36'(high) << 3);")
 
-# name, kind, settings, claim, what the job shows. A miter's depth counts model steps: clock cycles for one
-# clock, and half cycles or less for the lane, whose clk may stay high or low any number of steps.
+# Jobs
+# A miter's depth counts model steps. For the FMA a step is a clock cycle. For the lane it is half a cycle or
+# less, because its clk may stay high or low for any number of steps.
 JOBS = [
     ("lemma_lane_low", "lemma", {"lemma": "lane_low"}, "proved",
      "lane: 18-bit operand times unsigned low byte = its two unsigned nibble products"),
@@ -67,39 +57,41 @@ JOBS = [
      "lane: 18-bit operand times signed high byte = its unsigned and signed nibble products"),
     ("lemma_fma", "lemma", {"lemma": "fma"}, "proved",
      "FMA: 24-bit significand times a byte = its two nibble products"),
-    ("lane_even", "miter", {"unit": "che_lane", "params": {"ODD": 0}, "depth": 6}, "proved",
+    ("lane_even", "miter", {"unit": "che_lane", "parameters": {"ODD": 0}, "depth": 6}, "proved",
      "che_lane (ODD = 0) equals release 1.4 at y, power, product_re and product_im"),
-    ("lane_odd", "miter", {"unit": "che_lane", "params": {"ODD": 1}, "depth": 6}, "proved",
+    ("lane_odd", "miter", {"unit": "che_lane", "parameters": {"ODD": 1}, "depth": 6}, "proved",
      "che_lane (ODD = 1) equals release 1.4 at y, power, product_re and product_im"),
-    ("fma", "miter", {"unit": "che_fma", "params": {}, "depth": 7}, "proved",
+    ("fma", "miter", {"unit": "che_fma", "parameters": {}, "depth": 7}, "proved",
      "che_fma equals release 1.4 at y"),
-    ("control_lane_bit", "miter", {"unit": "che_lane", "params": {"ODD": 0}, "depth": 10,
+    ("control_lane_bit", "miter", {"unit": "che_lane", "parameters": {"ODD": 0}, "depth": 10,
                                    "error": "lane_part_bit"}, "fails",
      "control: che_lane with bit 5 of part_rr[3] inverted, ports alone"),
-    ("control_fma_bit", "miter", {"unit": "che_fma", "params": {}, "depth": 7, "error": "fma_part_bit"}, "fails",
+    ("control_fma_bit", "miter", {"unit": "che_fma", "parameters": {}, "depth": 7, "error": "fma_part_bit"}, "fails",
      "control: che_fma with bit 9 of s1_part[2] inverted, ports alone"),
     ("control_lemma_shift", "lemma", {"lemma": "fma", "error": True}, "fails",
      "control: the FMA lemma with the high nibble shifted by 3"),
 ]
 
-MITER_SCRIPT = """read_slang {files} --top {top} {params}
+MITER_SCRIPT = """read_slang {files} --top {top} {parameters}
 prep -top {top}
 flatten
 opt_merge -keepdc
 opt_clean
-select -assert-count {muls} t:$mul
+select -assert-count {multipliers} t:$mul
 {steps}
-select -assert-count {assumes} t:$assume
+select -assert-count {assumptions} t:$assume
 write_smt2 -wires model.smt2
 """
 
-# The lane: its gate latches and flops on one global step, clk free, as in tests/power
+# Gated lane clock
+# Put the gate latches and the flops on one global step with clk free, as the SRAM gate proofs do.
 GATED_STEPS = """select -assert-count 2 t:$dlatch
 clk2fflogic
 opt_clean
 select -assert-none t:$dlatch t:$dff %u"""
 
-# One clock: each step is a rising edge, the flops without an initial value start free
+# Single clock
+# Make each step a rising edge. Flops without an initial value start free.
 PLAIN_STEPS = """async2sync
 formalff -clk2ff -ff2anyinit
 opt_clean
@@ -115,9 +107,9 @@ select -assert-count 0 t:$assume
 write_smt2 -wires model.smt2
 """
 
-# Seconds for one byte case of a lemma, first with Yices, then with Z3
-CASE_FIRST = 5
-CASE_SECOND = 120
+# Byte case time-outs
+YICES_SECONDS = 5
+Z3_SECONDS = 120
 
 PRINT_LOCK = threading.Lock()
 
@@ -129,21 +121,21 @@ def say(line):
 
 
 def run(command, log, cwd, timeout, stdin=None):
-    """Run a command into a log; return its exit code, or None on a time-out."""
+    """Run a command into a log and return its exit code, or None on a time-out."""
     with open(log, "w") as handle:
         process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd,
                                    stdin=stdin, start_new_session=True)
         try:
             return process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
-            # End the solver under smtbmc too, which would otherwise run on
+            # Kill the whole group, because the solver under smtbmc would otherwise run on
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
             return None
 
 
 def release_copy(unit, folder):
-    """Write release 1.4's unit from git, renamed <unit>_release."""
+    """Write the release 1.4 unit from git as <unit>_release."""
     text = subprocess.run(["git", "show", f"{RELEASE_COMMIT}:rtl/{unit}.sv"], cwd=ROOT, check=True,
                           capture_output=True, text=True).stdout
     header = UNITS[unit]["header"]
@@ -155,7 +147,7 @@ def release_copy(unit, folder):
 
 
 def current_copy(unit, error, folder, rtl):
-    """The current unit, or a copy of it with a deliberate bit error."""
+    """Return the current unit, or a copy of it with a control's bit error."""
     path = rtl / f"{unit}.sv"
     if error is None:
         return path
@@ -181,7 +173,7 @@ def smtbmc_status(log):
 
 
 def claim_lines(miter):
-    """Source lines of the port claims in a miter: the assertions that compare two outputs."""
+    """Return the line numbers of the miter's port claims."""
     found = set()
     for number, line in enumerate((HERE / f"{miter}.sv").read_text().split("\n"), 1):
         if re.search(r"assert \((\w+)_gold == \1_gate\);", line):
@@ -204,25 +196,28 @@ def job_miter(settings, folder, args):
     unit = settings["unit"]
     config = UNITS[unit]
     error = settings.get("error")
+
+    # Build the miter
     release_copy(unit, folder)
     current = current_copy(unit, error, folder, args.rtl)
     files = [str(ROOT / path) for path in config["extra"]] + ["release.sv", str(current)] + \
         [str(HERE / "product_lemmas.sv"), str(HERE / f"{config['miter']}.sv")]
-    params = dict(settings["params"], CLAIM_ONLY=int(error is not None))
+    parameters = dict(settings["parameters"], CLAIM_ONLY=int(error is not None))
     script = MITER_SCRIPT.format(files=" ".join(files), top=config["miter"],
-                                 params=" ".join(f"-G {key}={value}" for key, value in params.items()),
-                                 muls=config["muls"], assumes=config["assumes"],
+                                 parameters=" ".join(f"-G {key}={value}" for key, value in parameters.items()),
+                                 multipliers=config["multipliers"], assumptions=config["assumptions"],
                                  steps=GATED_STEPS if config["clock"] == "gated" else PLAIN_STEPS)
     (folder / "model.ys").write_text(script)
     if run(["yosys", "-q", "-l", "model.log", "model.ys"], folder / "yosys.out", folder, args.timeout) != 0:
         return "error", "the miter was not built (model.log)"
 
+    # Run the base case
     depth = str(settings["depth"])
     base = ["yosys-smtbmc", "-s", args.solver, "--presat", "--noprogress", "-t", depth]
     started = time.time()
     trace = ["--dump-vcd", "trace.vcd"] if error else []
     code = run(base + trace + ["model.smt2"], folder / "base.log", folder, args.timeout)
-    seconds = time.time() - started
+    base_seconds = time.time() - started
     if code is None:
         return "undecided", f"base case timed out after {args.timeout} s"
     status, failed = smtbmc_status(folder / "base.log")
@@ -230,20 +225,22 @@ def job_miter(settings, folder, args):
         steps = re.findall(r"Checking assertions in step (\d+)\.\.", (folder / "base.log").read_text())
         step = steps[-1] if steps else "?"
         return "fails", f"base case: counterexample in step {step}, at {where(config['miter'], failed)} " \
-                        f"({seconds:.1f} s)"
+                        f"({base_seconds:.1f} s)"
     if status != "passed":
         return "error", f"base case: {status} (base.log)"
     if error:
-        return "passed-base", f"no counterexample within {depth} steps ({seconds:.1f} s)"
+        return "passed-base", f"no counterexample within {depth} steps ({base_seconds:.1f} s)"
 
+    # Run the induction step
     started = time.time()
     code = run(base[:5] + ["-i"] + base[5:] + ["model.smt2"], folder / "induction.log", folder, args.timeout)
-    step = time.time() - started
+    induction_seconds = time.time() - started
     if code is None:
         return "undecided", f"induction timed out after {args.timeout} s"
     status, failed = smtbmc_status(folder / "induction.log")
     if status == "passed":
-        return "proved", f"base case and k-induction at depth {depth} ({seconds:.1f} s and {step:.1f} s)"
+        return "proved", f"base case and k-induction at depth {depth} " \
+                         f"({base_seconds:.1f} s and {induction_seconds:.1f} s)"
     if status == "failed":
         return "undecided", f"induction step fails at {where(config['miter'], failed)}: not inductive"
     return "error", f"induction: {status} (induction.log)"
@@ -251,6 +248,8 @@ def job_miter(settings, folder, args):
 
 def job_lemma(settings, folder, args):
     module, ports, connect = LEMMAS[settings["lemma"]]
+
+    # Apply the lemma control
     lemmas = HERE / "product_lemmas.sv"
     if settings.get("error"):
         text = lemmas.read_text()
@@ -259,16 +258,19 @@ def job_lemma(settings, folder, args):
             raise RuntimeError("the line of the lemma control is not found once in product_lemmas.sv")
         lemmas = folder / "product_lemmas.sv"
         lemmas.write_text(text.replace(old, new))
-    # Both operand sets tied together, so that the lemma's claim is unconditional
+
+    # Tie both operand sets
+    # The tie makes the lemma's claim unconditional.
     (folder / "tied.sv").write_text(f"module lemma_tied({ports});\n  {module} u_lemma ({connect});\nendmodule\n")
+
+    # Build the lemma model
     (folder / "model.ys").write_text(LEMMA_SCRIPT.format(lemmas=lemmas))
     if run(["yosys", "-q", "-l", "model.log", "model.ys"], folder / "yosys.out", folder, args.timeout) != 0:
         return "error", "the lemma model was not built (model.log)"
 
-    # One case for each byte value: the claim negated with the byte fixed. A product by a constant byte is a
-    # sum of shifted operands, which a solver mostly settles in a second, where the product of two free
-    # operands against its nibble parts takes many minutes. Yices is tried first; where it gives no answer in
-    # CASE_FIRST seconds, Z3 gets CASE_SECOND (Yices stalls on some negative bytes, Z3 on some positive ones).
+    # Check each byte value
+    # Fix the byte in each case, because a product by a constant byte is only a sum of shifted operands and
+    # mostly settles in a second. Give Z3 a second try, because Yices stalls on some negative bytes.
     head = ["(set-logic QF_AUFBV)", (folder / "model.smt2").read_text(),
             "(declare-fun s () |lemma_tied_s|)", "(assert (|lemma_tied_h| s))",
             "(assert (not (|lemma_tied_a| s)))"]
@@ -283,7 +285,7 @@ def job_lemma(settings, folder, args):
             case.write_text("\n".join(head + [f"(assert (= (|lemma_tied_n c| s) #x{value:02x}))", "(check-sat)"])
                             + "\n")
             answer = None
-            for solver, command, limit in [("yices", ["yices-smt2"], CASE_FIRST), ("z3", ["z3"], CASE_SECOND)]:
+            for solver, command, limit in [("yices", ["yices-smt2"], YICES_SECONDS), ("z3", ["z3"], Z3_SECONDS)]:
                 if time.time() - started > args.timeout:
                     return "undecided", f"time-out of {args.timeout} s reached at byte {value:#04x}"
                 result = run(command + [case.name], cases / f"{value:02x}.{solver}.log", cases, limit)
@@ -308,6 +310,7 @@ def work(job, args):
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     say(f"prove: {name} started")
+
     started = time.time()
     try:
         verdict, detail = (job_miter if kind == "miter" else job_lemma)(settings, folder, args)
@@ -317,7 +320,7 @@ def work(job, args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "retime" / "proofs")
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl",
                         help="folder of the current units (rtl/ by default)")
@@ -327,11 +330,14 @@ def main():
     parser.add_argument("--solver", default="yices", choices=["yices", "z3"])
     args = parser.parse_args()
 
+    # Check the tools
     for tool in ["git", "yosys", "yosys-smtbmc", "yices-smt2", "z3"]:
         if shutil.which(tool) is None:
             print(f"prove: {tool} is not installed")
             print("RETIME PROOF FAIL")
             return 1
+
+    # Pick the jobs
     names = [name for name in args.only.split(",") if name]
     unknown = sorted(set(names) - {job[0] for job in JOBS})
     jobs = [job for job in JOBS if not names or job[0] in names]
@@ -342,18 +348,27 @@ def main():
     args.out = args.out.absolute()
     args.rtl = args.rtl.absolute()
 
-    # Every unit listed differs from release 1.4's, so an unchanged file means the wrong RTL folder
+    # Refuse a missing unit
+    missing = [unit for unit in UNITS if not (args.rtl / f"{unit}.sv").is_file()]
+    if missing:
+        say(f"prove: {', '.join(f'{unit}.sv' for unit in missing)} not found in {args.rtl}")
+        print("RETIME PROOF FAIL")
+        return 2
+
+    # Refuse an unchanged unit
+    # Every unit listed differs from release 1.4. An unchanged file means that the RTL folder is wrong.
     unchanged = {unit for unit in UNITS if (args.rtl / f"{unit}.sv").read_text() == subprocess.run(
         ["git", "show", f"{RELEASE_COMMIT}:rtl/{unit}.sv"], cwd=ROOT, check=True, capture_output=True,
         text=True).stdout}
     if unchanged:
-        say(f"prove: {', '.join(sorted(unchanged))} in {args.rtl} is release 1.4's, with nothing to prove")
+        say(f"prove: {', '.join(sorted(unchanged))} in {args.rtl} is unchanged from release 1.4")
         print("RETIME PROOF FAIL")
         return 1
     args.out.mkdir(parents=True, exist_ok=True)
     say(f"prove: {len(jobs)} jobs, release {RELEASE_COMMIT}, current units from {args.rtl}, solver {args.solver}, "
         f"time-out {args.timeout} s, output in {args.out}")
 
+    # Run and judge the jobs
     started = time.time()
     failures = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
