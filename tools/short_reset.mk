@@ -19,3 +19,21 @@ short-reset:
 	    python3 tests/reset/short_reset.py --out $(SHORT_RESET_OUT) --seed $(SIM_SEED) \
 	    --timeout $(SHORT_RESET_TIMEOUT) --period-ps $(SHORT_RESET_PERIOD_PS) $(SHORT_RESET_FLAGS) \
 	    $(if $(SHORT_RESET_NETLIST),--netlist $(SHORT_RESET_NETLIST),$(SHORT_RESET_RTL))
+
+# Ring reset test
+
+RING_RESET_RTL_DIR ?= rtl
+RING_RESET_RTL ?= $(patsubst rtl/%,$(RING_RESET_RTL_DIR)/%,$(RTL))
+RING_RESET_OUT ?= $(BUILD)/ring_reset
+RING_RESET_FLAGS ?=
+RING_RESET_TIMEOUT ?= 600
+
+# Core period of the bench in ps, the 1.6 GHz grade's 625 unless given
+RING_RESET_PERIOD_PS ?= 625
+
+.PHONY: ring-reset
+
+ring-reset:
+	RING_RESET_SIM='poppy sim -f {files} --top {top} --seed $(SIM_SEED) --threads $(SIM_THREADS) {args}' \
+	    python3 tests/reset/ring_reset.py --out $(RING_RESET_OUT) --seed $(SIM_SEED) \
+	    --timeout $(RING_RESET_TIMEOUT) --period-ps $(RING_RESET_PERIOD_PS) $(RING_RESET_FLAGS) $(RING_RESET_RTL)
