@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_1600_FLAGS ?= $(SIGNOFF_FLAGS)
 
-.PHONY: reset-proof short-reset-grades retime-proof
+.PHONY: reset-proof short-reset-grades ring-reset-grades retime-proof
 .PHONY: all test ci model-check bench-check mutant-proof early gds picture views views-check pin-check sram-gate-proof power-breakdown signoff clean
 
 all: gds
@@ -92,6 +92,14 @@ short-reset-grades:
 	    $(MAKE) short-reset SHORT_RESET_PERIOD_PS=$$period SHORT_RESET_OUT=$(BUILD)/short_reset_$$period || exit 1; \
 	done
 
+# Ring resets of the interface's minimum width at both grades, with shorter pulses recorded
+ring-reset-grades:
+	status=0; \
+	for period in 625 680; do \
+	    $(MAKE) ring-reset RING_RESET_PERIOD_PS=$$period RING_RESET_OUT=$(BUILD)/ring_reset_$$period || status=1; \
+	done; \
+	exit $$status
+
 # Two-copy proofs that each SRAM wrapper with its clock gate equals the ungated wrapper of release 1.2
 sram-gate-proof:
 	python3 tests/power/prove_sram_gate.py --out $(BUILD)/sram_gate_proof
@@ -110,8 +118,8 @@ signoff: clean
 	$(MAKE) gds views
 	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) -k model-check xprop mutant-proof sram-gate-proof reset-proof short-reset-grades lane-check \
-	    retime-proof scan-flush layout-checks equiv views-check || status=1; \
+	$(MAKE) -k model-check xprop mutant-proof sram-gate-proof reset-proof short-reset-grades ring-reset-grades \
+	    lane-check retime-proof scan-flush layout-checks equiv views-check || status=1; \
 	python3 tests/flow/slvt_share.py $(PNR_DIR)/8_final.def || status=1; \
 	$(SIGNOFF_1600) -j $(SIGNOFF_CORES) $(SIGNOFF_1600_FLAGS) > build/signoff/che_1600.log 2>&1 & fast=$$!; \
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/che.log 2>&1 & slow=$$!; \

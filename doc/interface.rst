@@ -239,7 +239,17 @@ reset           effect
 ==============  ==========================================================
 
 Hold ``ring_rst_n`` low for at least 20 ns, which is four ``ring_clk``
-cycles and covers two synchronizer stages of the core. The two resets may
+cycles and covers two synchronizer stages of the core.
+
+Release 2.1 deviates from this section in one point. The ring's ports enter
+reset at the third ``ring_clk`` edge after the pin falls, but the ring's
+registers only at the fourth. A kernel word packet whose last flit arrives at
+that third edge is therefore written into the table, where the reset should
+drop it, and a register write that ends there is carried out and then reset.
+If you send again every packet that a ring reset may have cut, the table is
+right. The ring reset test lists the
+cases (Ring reset test, Expected failure), and the fix is left to a later
+ECO. The two resets may
 overlap in any way. Hold ``scan_mode`` and ``scan_en`` low in normal
 operation.
 

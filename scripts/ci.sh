@@ -75,6 +75,9 @@ gate reset_proof $? "$(grep -E 'RESET (WIDTH|STRETCH PROOF)' build/ci/reset_proo
 echo "ci: short core resets"
 make short-reset-grades > build/ci/short_reset.log 2>&1
 gate short_reset $? "$(grep -E 'SHORT RESET' build/ci/short_reset.log | tr '\n' ' ')"
+echo "ci: ring resets"
+make ring-reset-grades > build/ci/ring_reset.log 2>&1
+gate ring_reset $? "$(grep -E '^ring_reset: (PASS|FAIL)' build/ci/ring_reset.log | tr '\n' ' ')"
 
 # Check one lane's products against exact integer products
 echo "ci: lane products"
