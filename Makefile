@@ -47,17 +47,28 @@ picture: $(PNR_DIR)/8_final.odb
 # constraints of each mode
 VIEWS_DIR = $(BUILD)/views
 
-views: gds
+views: gds $(PNR_DIR)/che_clock.tsv
 	mkdir -p $(VIEWS_DIR)
+	cp $(PNR_DIR)/che_clock.tsv $(VIEWS_DIR)/
 	cp $(PNR_DIR)/8_final.odb $(VIEWS_DIR)/che.odb
 	cp $(PNR_DIR)/8_final.def $(VIEWS_DIR)/che.def
 	cp $(PNR_DIR)/che.gds $(PNR_DIR)/che.lef $(PNR_DIR)/che_ss.lib $(PNR_DIR)/che_ff.lib \
 	    $(PNR_DIR)/che.v $(PNR_DIR)/che.spef $(VIEWS_DIR)/
 	cp constraints/che_func.sdc constraints/che_shift.sdc $(VIEWS_DIR)/
 
+# Clock table of the views: the register that the port budgets count from at each corner, and its early and
+# late arrival, one corner in each session
+$(PNR_DIR)/che_clock.tsv: $(PNR_DIR)/8_final.odb flow/clock_reference.tcl constraints/che_func.sdc
+	for corner in ss ff; do \
+	    CLOCK_REFERENCE_CORNER=$$corner CHE_RESULTS=$(PNR_DIR) $(LAYOUT) -log $(LOG_DIR)/clock_reference_$$corner.log \
+	        flow/clock_reference.tcl || exit 1; \
+	    test -s $(PNR_DIR)/che_clock_$$corner.tsv || exit 1; \
+	done
+	{ cat $(PNR_DIR)/che_clock_ss.tsv; tail -n +2 $(PNR_DIR)/che_clock_ff.tsv; } > $@
+
 # The views as the chip integration uses them, against a sign-off timing run of the same layout at each grade,
-# and the abstract's pins against the pin tables of the integration guide. Every part runs whatever the verdict
-# of another, and the target fails if any one does.
+# bad copies of the views, which the check must fail, and the abstract's pins against the pin tables of the
+# integration guide. Every part runs whatever the verdict of another, and the target fails if any one does.
 VIEWS_CHECK_DIR = $(BUILD)/views_check
 
 views-check: views
@@ -68,6 +79,8 @@ views-check: views
 	$(SIGNOFF_1600) -D layout=$(PNR_DIR) --only slack -j 2 --out $(VIEWS_CHECK_DIR)/signoff_1600 || status=1; \
 	VIEWS_CORE_PERIOD_PS=625 VIEWS_TIMER='$(VIEWS_TIMER)' $(PYTHON_EXE) tests/views/check_views.py $(VIEWS_DIR) \
 	    --signoff $(VIEWS_CHECK_DIR)/signoff_1600 --work $(VIEWS_CHECK_DIR)/grade_1600 || status=1; \
+	VIEWS_TIMER='$(VIEWS_TIMER)' $(PYTHON_EXE) tests/views/check_faults.py $(VIEWS_DIR) \
+	    --signoff $(VIEWS_CHECK_DIR)/signoff --work $(VIEWS_CHECK_DIR)/faults || status=1; \
 	$(MAKE) pin-check || status=1; \
 	exit $$status
 

@@ -334,3 +334,32 @@ last column names the check or run that covers each row.
        crossbar stage of l9 is 195.5 um.
      - ``make layout-checks``, and sign-off's fault ``xbar_register_far``,
        under which the check must still fail.
+   * - SG14
+     - The views check of release 2.0 failed on the hold slack of
+       ``scan_out[9]`` at SS (134.2 ps in the views, 164.3 ps in sign-off).
+       Its top counted the budget from the latest register (305.7 ps) where
+       sign-off counts from the register nearest the mean and its early
+       arrival (-24.7 and -20.3 ps), and left the views' nominal arcs
+       without derates (+22.4 ps). Sign-off's own extraction gives the last
+       -7.5 ps.
+     - moderate
+     - The views hold a clock table with the reference register and its
+       early and late arrival at each corner. The check counts each budget
+       from it on the path's side and derates the top as the block's
+       constraints do. The tolerance is 20 ps, set from the residuals of
+       3,984 slacks (largest 15.2 ps, from extraction).
+     - ``make views-check`` at both grades, and its four bad views (an
+       output arc moved 25 ps each way, swapped corners, a swapped clock
+       table), which must fail. Views check record of release 2.1.
+   * - SG15
+     - A ``ring_rst_n`` pulse of the interface's 20 ns was never simulated.
+       Tried at 64 phases, a kernel word packet that ends at the reset's
+       third ``ring_clk`` edge is written, since ``che_ring``'s registers
+       enter reset one edge after its ports.
+     - minor
+     - Not fixed in release 2.1. The interface states the deviation, and a
+       controller that sends a cut packet again is not affected. The fix is
+       left to a later ECO.
+     - ``make ring-reset-grades`` (192 cases at 625 and 680 ps, the 7
+       kernel cases that end at that edge listed as expected failures, and
+       shorter pulses recorded).

@@ -13,12 +13,12 @@ from collections import defaultdict
 import klayout.db as db
 
 VIEWS = ("che.odb", "che.def", "che.gds", "che.lef", "che_ss.lib", "che_ff.lib", "che.v", "che.spef",
-         "che_func.sdc", "che_shift.sdc")
+         "che_func.sdc", "che_shift.sdc", "che_clock.tsv")
 SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 SUPPLY_LAYER = "M9"
 CORNERS = {"ss": "SS", "ff": "FF"}
 MODES = ("func", "shift")
-TOLERANCE_PS = 30.0
+TOLERANCE_PS = 20.0
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 HERE = os.path.dirname(os.path.abspath(__file__))
 PRINTED_PER_RUN = 10
@@ -308,7 +308,8 @@ def check_timing(views, lef, signoff, work, timer):
             if os.path.exists(report):
                 os.remove(report)
             environment = dict(os.environ, VIEWS_CORNER=corner, VIEWS_MODE=mode, VIEWS_TOP=top, VIEWS_REPORT=report,
-                               VIEWS_LIB=os.path.join(views, f"che_{corner}.lib"))
+                               VIEWS_LIB=os.path.join(views, f"che_{corner}.lib"),
+                               VIEWS_REFERENCE=os.path.join(views, "che_clock.tsv"))
             command = timer.format(log=shlex.quote(log), script=shlex.quote(os.path.join(HERE, "top_timing.tcl")))
             say(f"  {mode} at {code}: {command}")
             result = subprocess.run(command, shell=True, env=environment, stdout=subprocess.DEVNULL,
@@ -329,6 +330,7 @@ def compare(mode, code, report, slack, delays):
     worst = {}
     count = 0
     missed = []
+    residuals = []
 
     # Print the first few port failures of a run and count the rest
     def port_fail(text):
@@ -363,7 +365,9 @@ def compare(mode, code, report, slack, delays):
                 # Hold the model to sign-off within the tolerance. Sign-off lists only each endpoint's worst path,
                 # so an input's own worst path may be missing there: inputs are held from above only.
                 difference = model - listed
-                below = mode == "func" and direction == "output" and difference < -TOLERANCE_PS
+                held_below = mode == "func" and direction == "output"
+                residuals.append((name, direction, check, model, listed, difference, held_below))
+                below = held_below and difference < -TOLERANCE_PS
                 if difference > TOLERANCE_PS or below:
                     port_fail(f"{name} {check}: model {model:.1f} ps, sign-off {listed:.1f} ps, {difference:+.1f} ps")
 
@@ -375,6 +379,15 @@ def compare(mode, code, report, slack, delays):
 
     if len(missed) > PRINTED_PER_RUN:
         say(f"  {len(missed) - PRINTED_PER_RUN} more port failures in {mode} at {code}")
+
+    # Write every port's residual, model minus sign-off, for the tolerance's record
+    with open(report.replace("ports_", "residuals_"), "w") as handle:
+        handle.write("port\tdirection\tcheck\tmodel_ps\tsignoff_ps\tresidual_ps\theld_below\n")
+        for name, direction, check, model, listed, difference, held_below in residuals:
+            handle.write(f"{name}\t{direction}\t{check}\t{model:.2f}\t{listed:.2f}\t{difference:.2f}\t{int(held_below)}\n")
+    if residuals:
+        values = [row[5] for row in residuals]
+        say(f"  {mode} at {code}: residuals from {min(values):+.1f} to {max(values):+.1f} ps over {len(values)} slacks")
     say(f"  {mode} at {code}: {len(rows)} ports, {count} slacks compared")
     say(f"    {'interface':<16} {'dir':<6} {'check':<5} {'budget':>6} {'model':>8} {'sign-off':>8} {'diff':>7}")
     for (name, direction, check), (model, listed, budget) in sorted(worst.items()):

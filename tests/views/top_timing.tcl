@@ -48,10 +48,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 10 [get_ports {atom_tvalid atom_tdata[*] atom_tlast}]
 
-# Set no derate on the instance. Its setup and hold arcs already hold the block's own, and the check's tolerance
-# covers its nominal clock-to-output arcs.
+# Derate the top as the block's own constraints do, because the views' delay arcs are nominal. The setup and
+# hold arcs of the views already hold the block's derates, and a cell delay derate leaves them alone.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
 
-# Find the earliest and latest clock arrival at the block's registers, from the model's clock tree arcs
+# Show the earliest and latest clock arrival at the block's registers, from the model's clock tree arcs
 proc model_latency {clock} {
     with_output_to_variable text {
         report_clock_latency -include_internal_latency -clock $clock -digits 3
@@ -62,14 +66,31 @@ proc model_latency {clock} {
     list $early $late
 }
 
-set latency {}
 foreach clock {core_clk ring_clk} {
-    dict set latency $clock [model_latency $clock]
-    puts [format "top timing: %s reaches the registers from %.1f to %.1f ps" $clock {*}[dict get $latency $clock]]
+    puts [format "top timing: %s reaches the registers from %.1f to %.1f ps in the model" $clock {*}[model_latency $clock]]
 }
 
-# Count each budget from the chip's registers, which are clocked together with the block's own. An input
-# launches at the latest and an output is captured at the earliest arrival, as in the block's sign-off.
+# Read the arrival of the register that the budgets count from, early and late, from the views' clock table
+set reference {}
+set channel [open $::env(VIEWS_REFERENCE)]
+gets $channel
+while {[gets $channel line] >= 0} {
+    lassign [split $line \t] clock row_corner mean register early late
+    if {$row_corner eq $code} {
+        dict set reference $clock [list $early $late]
+        puts [format "top timing: %s budgets count from %s, %.1f ps early and %.1f ps late (mean %.1f ps)" \
+            $clock $register $early $late $mean]
+    }
+}
+close $channel
+foreach clock {core_clk ring_clk} {
+    if {![dict exists $reference $clock]} {
+        error "no $clock reference at $code in $::env(VIEWS_REFERENCE)"
+    }
+}
+
+# Count each budget from the reference register's clock, late on the setup side and early on the hold side, as
+# the block's sign-off does
 proc port_budget {clock arrival budget inputs outputs} {
     lassign $arrival early late
     set applied {}
@@ -78,8 +99,8 @@ proc port_budget {clock arrival budget inputs outputs} {
         set_input_delay -clock $clock -min $early $inputs
     }
     if {[llength $outputs]} {
-        set_output_delay -clock $clock -max [expr {$budget - $early}] $outputs
-        set_output_delay -clock $clock -min [expr {-$late}] $outputs
+        set_output_delay -clock $clock -max [expr {$budget - $late}] $outputs
+        set_output_delay -clock $clock -min [expr {-$early}] $outputs
     }
     foreach port [concat $inputs $outputs] {
         lappend applied [get_full_name $port] [list $clock $budget]
@@ -100,11 +121,11 @@ set ring_budget 2200
 set budgets {}
 
 # core_clk: pilot stream
-lappend budgets {*}[port_budget core_clk [dict get $latency core_clk] $pilot_budget \
+lappend budgets {*}[port_budget core_clk [dict get $reference core_clk] $pilot_budget \
     [get_ports {pilot_tvalid pilot_tdata[*] pilot_tlast}] [get_ports pilot_tready]]
 
 # core_clk: atom stream
-lappend budgets {*}[port_budget core_clk [dict get $latency core_clk] $atom_budget \
+lappend budgets {*}[port_budget core_clk [dict get $reference core_clk] $atom_budget \
     [get_ports atom_tready] [get_ports {atom_tvalid atom_tdata[*] atom_tlast}]]
 
 # core_clk: scan chains 0 to 14
@@ -114,14 +135,14 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-lappend budgets {*}[port_budget core_clk [dict get $latency core_clk] $scan_budget $core_scan_in $core_scan_out]
+lappend budgets {*}[port_budget core_clk [dict get $reference core_clk] $scan_budget $core_scan_in $core_scan_out]
 
 # ring_clk: register ring
-lappend budgets {*}[port_budget ring_clk [dict get $latency ring_clk] $ring_budget \
+lappend budgets {*}[port_budget ring_clk [dict get $reference ring_clk] $ring_budget \
     [get_ports {ring_in_valid ring_in_start ring_in_data[*]}] [get_ports {ring_out_valid ring_out_start ring_out_data[*]}]]
 
 # ring_clk: scan chain 15
-lappend budgets {*}[port_budget ring_clk [dict get $latency ring_clk] $scan_budget \
+lappend budgets {*}[port_budget ring_clk [dict get $reference ring_clk] $scan_budget \
     [get_ports {scan_in[15]}] [get_ports {scan_out[15]}]]
 
 # Write the worst setup and hold slack of each port that has a budget
@@ -144,4 +165,14 @@ dict for {name applied} $budgets {
 }
 close $channel
 report_checks -path_delay min_max -group_path_count 2 -format full_clock_expanded -digits 2
+
+# Report the paths of the ports named in VIEWS_PATH_PORTS in full
+if {[info exists ::env(VIEWS_PATH_PORTS)]} {
+    foreach name $::env(VIEWS_PATH_PORTS) {
+        set port [get_ports $name]
+        set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        report_checks $side $port -path_delay min_max -format full_clock_expanded -digits 2 \
+            -fields {slew cap input_pins}
+    }
+}
 puts "top timing: wrote $::env(VIEWS_REPORT)"
