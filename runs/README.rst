@@ -289,3 +289,13 @@ otherwise. A dash marks a figure that the run did not produce.
      - 84,025 (synthesis), 891 spare cells in layout
      - 15,334 (sign-off)
      - ``signoff_release_2_0.txt``, ``l9_speed_grade.rst``
+   * - l9, views check and ring reset test of release 2.1 (eebfc08), working build
+     - views with the clock table, sign-off timing at both grades, top of one instance, four bad views, ring reset test at 625 and 680 ps: VIEWS CHECK PASS at both grades (residuals at most 15.2 ps against the 20 ps tolerance), VIEWS FAULTS PASS, ring reset PASS with 7 listed failures at each grade
+     - +12.7 at 625 ps, +67.7 at 680 ps (sign-off slack item)
+     - 0
+     - +6.6 (sign-off slack item, shift FF)
+     - as l9
+     - as l9
+     - as l9
+     - as l9
+     - ``l9_views_ring_reset.rst``
