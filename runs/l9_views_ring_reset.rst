@@ -165,3 +165,14 @@ Not run or weak
   the core during a pulse.
 * A cut register write cannot show whether it was dropped, since the reset
   rewrites the register.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of eebfc08, with
+HOME unset, rebuilt l9 byte for byte and ran every project check and both
+sign-offs from 05:33 to 07:18 UTC. Both views check runs, the bad views and
+the ring reset test at both grades passed as on the working build, with the
+same residuals and the same 7 listed failures, and the sign-off command
+printed SIGNOFF PASS for ``che_1600`` and ``che``
+(``signoff_release_2_1.txt``).
