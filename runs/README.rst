@@ -289,3 +289,23 @@ otherwise. A dash marks a figure that the run did not produce.
      - 84,025 (synthesis), 891 spare cells in layout
      - 15,334 (sign-off)
      - ``signoff_release_2_0.txt``, ``l9_speed_grade.rst``
+   * - l9, views check and ring reset test of release 2.1 (eebfc08), working build
+     - views with the clock table, sign-off timing at both grades, top of one instance, four bad views, ring reset test at 625 and 680 ps: VIEWS CHECK PASS at both grades (residuals at most 15.2 ps against the 20 ps tolerance), VIEWS FAULTS PASS, ring reset PASS with 7 listed failures at each grade
+     - +12.7 at 625 ps, +67.7 at 680 ps (sign-off slack item)
+     - 0
+     - +6.6 (sign-off slack item, shift FF)
+     - as l9
+     - as l9
+     - as l9
+     - as l9
+     - ``l9_views_ring_reset.rst``
+   * - l9, release 2.1
+     - rebuilt from a clean clone of eebfc08 (DEF byte for byte as the working build), views with the clock table, own checks (every one passed, the views check at both grades with its four bad views and the ring reset test among them), sign-off with the release bars: SIGNOFF PASS for ``che_1600`` (29 passed) and ``che`` (30 passed, faults 8 of 8), make exit 0
+     - +12.7 at 625 ps, +67.7 at 680 ps (sign-off)
+     - 0
+     - +6.6 (sign-off, shift FF)
+     - as l9
+     - 0 (router and sign-off DRC)
+     - 84,025 (synthesis), 891 spare cells in layout
+     - 15,334 (sign-off)
+     - ``signoff_release_2_1.txt``, ``l9_views_ring_reset.rst``
