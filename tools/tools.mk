@@ -165,9 +165,11 @@ sim:
 	done
 
 # Row factor request spacing in every bench run, with the monitor bound into the sequencer
+REQUEST_RTL_DIR ?= rtl
+
 request-monitor:
 	REQUEST_SIM='poppy sim -f {files} --top {top} --seed $(SIM_SEED) --threads $(SIM_THREADS) {args}' \
-	    python3 tests/mutants/request_monitor.py --out $(BUILD)/request_monitor
+	    python3 tests/mutants/request_monitor.py --out $(BUILD)/request_monitor --rtl-dir $(REQUEST_RTL_DIR)
 
 # Scan flush of a stitched netlist
 SCAN_NETLIST ?= $(PNR_DIR)/che.v
@@ -205,3 +207,82 @@ lane-check:
 	poppy sim -f $(BUILD)/lane_check/files.f --top che_lane_products_tb --seed $(SIM_SEED) \
 	    +seed=$(SIM_SEED) > $(BUILD)/lane_check/run.log 2>&1; \
 	    cat $(BUILD)/lane_check/run.log; grep -q '^LANE PRODUCTS PASS' $(BUILD)/lane_check/run.log
+
+# ECO 3: synthesis of the patched copy of the RTL, and the metal-only change on l9's routed database
+ECO3_DIR ?= $(BUILD)/eco3
+ECO3_SRC = $(ECO3_DIR)/src
+ECO3_RTL = $(patsubst rtl/%,$(ECO3_SRC)/rtl/%,$(RTL))
+ECO3_SYNTH_DIR = $(ECO3_DIR)/synth
+ECO3_PNR_DIR = $(ECO3_DIR)/pnr
+ECO3_LOG_DIR = $(ECO3_DIR)/logs
+ECO3_LAYOUT = CHE_RESULTS=$(ECO3_PNR_DIR) CHE_ECO_START=$(PNR_DIR) $(LAYOUT)
+
+.PHONY: eco3-synth eco3-pnr eco3-checks eco3-xprop eco3-equiv eco3-clock-table
+
+eco3-synth: $(ECO3_SYNTH_DIR)/che.v
+
+$(STAMP_DIR)/eco3_synth: FORCE $(ECO3_SRC)/patched
+	@$(STAMP) $@ $(ECO3_RTL) constraints/che_func.sdc tools/synth.tcl
+
+$(ECO3_SYNTH_DIR)/che.v: $(STAMP_DIR)/eco3_synth
+	mkdir -p $(ECO3_SYNTH_DIR)
+	SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl che $(ECO3_SYNTH_DIR) constraints/che_func.sdc \
+	    $(ECO3_RTL) 2>&1 | tee $(ECO3_SYNTH_DIR)/synth.log
+	test -s $@
+
+$(STAMP_DIR)/eco3: FORCE $(PNR_DIR)/8_final.odb
+	@$(STAMP) $@ $(PNR_DIR)/8_final.odb $(PNR_DIR)/8_final.spef $(PNR_DIR)/scan_chains.txt \
+	    $(PNR_DIR)/spare_cells.txt flow/eco3.tcl $(FLOW_COMMON)
+
+$(ECO3_PNR_DIR)/7_eco.odb: $(STAMP_DIR)/eco3
+	mkdir -p $(ECO3_LOG_DIR) $(ECO3_PNR_DIR)
+	$(ECO3_LAYOUT) -log $(ECO3_LOG_DIR)/eco3.log flow/eco3.tcl
+	test -s $@
+
+$(STAMP_DIR)/eco3_finish: FORCE $(ECO3_PNR_DIR)/7_eco.odb
+	@$(STAMP) $@ $(ECO3_PNR_DIR)/7_eco.odb flow/finish.tcl flow/ir_drop.tcl $(FLOW_COMMON)
+
+$(ECO3_PNR_DIR)/8_final.odb: $(STAMP_DIR)/eco3_finish
+	$(ECO3_LAYOUT) -log $(ECO3_LOG_DIR)/finish.log flow/finish.tcl
+	test -s $@
+
+eco3-pnr: $(ECO3_PNR_DIR)/8_final.odb
+
+# Clock table of the ECO 3 views, one corner in each session
+$(ECO3_PNR_DIR)/che_clock.tsv: $(ECO3_PNR_DIR)/8_final.odb flow/clock_reference.tcl constraints/che_func.sdc
+	for corner in ss ff; do \
+	    CLOCK_REFERENCE_CORNER=$$corner CHE_RESULTS=$(ECO3_PNR_DIR) $(LAYOUT) \
+	        -log $(ECO3_LOG_DIR)/clock_reference_$$corner.log flow/clock_reference.tcl || exit 1; \
+	    test -s $(ECO3_PNR_DIR)/che_clock_$$corner.tsv || exit 1; \
+	done
+	{ cat $(ECO3_PNR_DIR)/che_clock_ss.tsv; tail -n +2 $(ECO3_PNR_DIR)/che_clock_ff.tsv; } > $@
+
+eco3-clock-table: $(ECO3_PNR_DIR)/che_clock.tsv
+
+# The project's own checks on the ECO 3 layout: scan flush of its netlist, and the floorplan, clock and
+# crossbar checks on its final database, which has no placement stage of its own
+eco3-checks: $(ECO3_PNR_DIR)/8_final.odb
+	$(MAKE) scan-flush SCAN_NETLIST=$(ECO3_PNR_DIR)/che.v SCAN_CHAINS=$(ECO3_PNR_DIR)/scan_chains.txt \
+	    BUILD=$(ECO3_DIR)
+	mkdir -p $(ECO3_LOG_DIR)
+	CHE_RESULTS=$(ECO3_PNR_DIR) CHECK_STAGE=8_final $(LAYOUT) -log $(ECO3_LOG_DIR)/floorplan_check.log \
+	    tests/flow/floorplan_check.tcl
+	CHE_RESULTS=$(ECO3_PNR_DIR) CHECK_STAGE=8_final $(LAYOUT) -log $(ECO3_LOG_DIR)/clock_check.log \
+	    tests/flow/clock_check.tcl
+	CHE_RESULTS=$(ECO3_PNR_DIR) CHECK_STAGE=8_final CHECK_DENSITY=0 $(LAYOUT) \
+	    -log $(ECO3_LOG_DIR)/crossbar_check.log tests/flow/crossbar_check.tcl
+
+# Four-state reset check on the patched copy of the RTL
+eco3-xprop: $(ECO3_SRC)/patched
+	mkdir -p $(ECO3_DIR)/xprop
+	grep -v che_tb.sv tb/che_tb.f | sed 's#^rtl/#$(ECO3_SRC)/rtl/#' > $(ECO3_DIR)/xprop/files.f
+	echo tests/xprop/che_xprop_tb.sv >> $(ECO3_DIR)/xprop/files.f
+	poppy sim -f $(ECO3_DIR)/xprop/files.f --top che_xprop_tb --seed $(SIM_SEED) 2>&1 | tee $(ECO3_DIR)/xprop/run.log
+	grep -q '^XPROP PASS' $(ECO3_DIR)/xprop/run.log
+
+# Flat equivalence of the ECO 3 netlist with the patched RTL. The proof goes through the patched copy's own
+# synthesis, since the ECO netlist keeps l9's register names, which a reference of the patched RTL numbers
+# otherwise.
+eco3-equiv: $(ECO3_PNR_DIR)/8_final.odb $(ECO3_SYNTH_DIR)/che.v
+	$(MAKE) equiv BUILD=$(ECO3_DIR) SYNTH_DIR=$(ECO3_SYNTH_DIR) EQUIV_NETLIST=$(ECO3_PNR_DIR)/che.v \
+	    EQUIV_VIA=$(ECO3_SYNTH_DIR)/che.v RTL='$(ECO3_RTL)'
