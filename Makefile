@@ -47,7 +47,7 @@ picture: $(PNR_DIR)/8_final.odb
 # constraints of each mode
 VIEWS_DIR = $(BUILD)/views
 
-views: gds $(PNR_DIR)/che_clock.tsv
+views: gds $(PNR_DIR)/che_clock.tsv eco3-views
 	mkdir -p $(VIEWS_DIR)
 	cp $(PNR_DIR)/che_clock.tsv $(VIEWS_DIR)/
 	cp $(PNR_DIR)/8_final.odb $(VIEWS_DIR)/che.odb
@@ -55,6 +55,18 @@ views: gds $(PNR_DIR)/che_clock.tsv
 	cp $(PNR_DIR)/che.gds $(PNR_DIR)/che.lef $(PNR_DIR)/che_ss.lib $(PNR_DIR)/che_ff.lib \
 	    $(PNR_DIR)/che.v $(PNR_DIR)/che.spef $(VIEWS_DIR)/
 	cp constraints/che_func.sdc constraints/che_shift.sdc $(VIEWS_DIR)/
+
+# The same views of the ECO 3 layout (release 2.2), in a folder of their own
+ECO3_VIEWS_DIR = $(VIEWS_DIR)/eco3
+
+eco3-views: eco3-gds $(ECO3_PNR_DIR)/che_clock.tsv
+	mkdir -p $(ECO3_VIEWS_DIR)
+	cp $(ECO3_PNR_DIR)/che_clock.tsv $(ECO3_VIEWS_DIR)/
+	cp $(ECO3_PNR_DIR)/8_final.odb $(ECO3_VIEWS_DIR)/che.odb
+	cp $(ECO3_PNR_DIR)/8_final.def $(ECO3_VIEWS_DIR)/che.def
+	cp $(ECO3_PNR_DIR)/che.gds $(ECO3_PNR_DIR)/che.lef $(ECO3_PNR_DIR)/che_ss.lib $(ECO3_PNR_DIR)/che_ff.lib \
+	    $(ECO3_PNR_DIR)/che.v $(ECO3_PNR_DIR)/che.spef $(ECO3_VIEWS_DIR)/
+	cp constraints/che_func.sdc constraints/che_shift.sdc $(ECO3_VIEWS_DIR)/
 
 # Clock table of the views: the register that the port budgets count from at each corner, and its early and
 # late arrival, one corner in each session
@@ -82,6 +94,22 @@ views-check: views
 	VIEWS_TIMER='$(VIEWS_TIMER)' $(PYTHON_EXE) tests/views/check_faults.py $(VIEWS_DIR) \
 	    --signoff $(VIEWS_CHECK_DIR)/signoff --work $(VIEWS_CHECK_DIR)/faults || status=1; \
 	$(MAKE) pin-check || status=1; \
+	$(MAKE) eco3-views-check || status=1; \
+	exit $$status
+
+# The same on the ECO 3 views, against sign-off timing runs of the ECO 3 layout at both grades
+eco3-views-check: eco3-views
+	status=0; \
+	$(ECO3_SIGNOFF) -D layout=$(ECO3_PNR_DIR) --only slack -j 2 --out $(VIEWS_CHECK_DIR)/eco3/signoff || status=1; \
+	VIEWS_TIMER='$(VIEWS_TIMER)' $(PYTHON_EXE) tests/views/check_views.py $(ECO3_VIEWS_DIR) \
+	    --signoff $(VIEWS_CHECK_DIR)/eco3/signoff --work $(VIEWS_CHECK_DIR)/eco3 || status=1; \
+	$(ECO3_1600_SIGNOFF) -D layout=$(ECO3_PNR_DIR) --only slack -j 2 --out $(VIEWS_CHECK_DIR)/eco3/signoff_1600 \
+	    || status=1; \
+	VIEWS_CORE_PERIOD_PS=625 VIEWS_TIMER='$(VIEWS_TIMER)' $(PYTHON_EXE) tests/views/check_views.py $(ECO3_VIEWS_DIR) \
+	    --signoff $(VIEWS_CHECK_DIR)/eco3/signoff_1600 --work $(VIEWS_CHECK_DIR)/eco3/grade_1600 || status=1; \
+	VIEWS_TIMER='$(VIEWS_TIMER)' $(PYTHON_EXE) tests/views/check_faults.py $(ECO3_VIEWS_DIR) \
+	    --signoff $(VIEWS_CHECK_DIR)/eco3/signoff --work $(VIEWS_CHECK_DIR)/eco3/faults || status=1; \
+	$(MAKE) pin-check PIN_LEF=$(ECO3_PNR_DIR)/che.lef || status=1; \
 	exit $$status
 
 PIN_LEF ?= $(PNR_DIR)/che.lef
@@ -139,6 +167,68 @@ signoff: clean
 	wait $$fast || status=1; \
 	wait $$slow || status=1; \
 	cat build/signoff/che_1600.log build/signoff/che.log; \
+	exit $$status
+
+# ECO 3: the ring's registers enter reset at the edge at which its port gates close. The patch applies to a copy
+# of the frozen RTL, and the layout is a metal-only change on l9's routed database.
+ECO3_SIGNOFF = signoff run signoff/che_eco3.toml
+ECO3_1600_SIGNOFF = signoff run signoff/che_eco3_1600.toml
+ECO3_SOURCES = $(RTL) eco/eco3.patch
+
+$(STAMP_DIR)/eco3_src: FORCE
+	@$(STAMP) $@ $(ECO3_SOURCES)
+
+$(ECO3_SRC)/patched: $(STAMP_DIR)/eco3_src
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)
+	cp -r rtl $(ECO3_SRC)/
+	patch -d $(ECO3_SRC) -p1 --no-backup-if-mismatch < eco/eco3.patch
+	touch $@
+
+.PHONY: eco3-src eco3-gds eco3-views eco3-views-check eco3-proof eco3-short-reset-grades eco3-ring-reset-grades
+.PHONY: eco3-ring-reset-gate eco3-request-monitor eco3-project-checks
+eco3-src: $(ECO3_SRC)/patched
+
+# Two-copy proofs of the ring's reset against RTL 2.0
+eco3-proof: $(ECO3_SRC)/patched
+	python3 eco/proofs/prove_ring_reset.py --patched $(ECO3_SRC)/rtl --out $(ECO3_DIR)/proofs
+
+# Short core resets and ring resets on the patched RTL at both grades, where no ring reset case may fail
+eco3-short-reset-grades: $(ECO3_SRC)/patched
+	for period in 624 625 680; do \
+	    $(MAKE) short-reset SHORT_RESET_RTL_DIR=$(ECO3_SRC)/rtl SHORT_RESET_PERIOD_PS=$$period \
+	        SHORT_RESET_OUT=$(ECO3_DIR)/short_reset_$$period || exit 1; \
+	done
+
+eco3-ring-reset-grades: $(ECO3_SRC)/patched
+	status=0; \
+	for period in 625 680; do \
+	    $(MAKE) ring-reset RING_RESET_RTL_DIR=$(ECO3_SRC)/rtl RING_RESET_EXPECT=eco3 RING_RESET_PERIOD_PS=$$period \
+	        RING_RESET_OUT=$(ECO3_DIR)/ring_reset_$$period || status=1; \
+	done; \
+	exit $$status
+
+# The ring reset test on the routed ECO 3 netlist at the 1.6 GHz grade
+eco3-ring-reset-gate:
+	$(MAKE) ring-reset RING_RESET_NETLIST=$(ECO3_PNR_DIR)/che.v RING_RESET_EXPECT=eco3 RING_RESET_PERIOD_PS=625 \
+	    RING_RESET_OUT=$(ECO3_DIR)/ring_reset_gate
+
+# Row factor request spacing in every bench run of the patched RTL
+eco3-request-monitor: $(ECO3_SRC)/patched
+	$(MAKE) request-monitor BUILD=$(ECO3_DIR) REQUEST_RTL_DIR=$(ECO3_SRC)/rtl
+
+# ECO 3 layout stream
+eco3-gds: $(ECO3_PNR_DIR)/che.gds
+
+$(ECO3_PNR_DIR)/che.gds: $(ECO3_PNR_DIR)/8_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(ECO3_PNR_DIR)/8_final.def $@
+
+# Every project check of ECO 3, each run whatever the verdict of another
+eco3-project-checks:
+	status=0; \
+	$(MAKE) -k eco3-proof eco3-xprop eco3-short-reset-grades eco3-ring-reset-grades eco3-request-monitor \
+	    eco3-checks eco3-equiv eco3-ring-reset-gate || status=1; \
+	python3 tests/flow/slvt_share.py $(ECO3_PNR_DIR)/8_final.def || status=1; \
 	exit $$status
 
 # The continuous-integration run

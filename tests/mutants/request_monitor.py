@@ -34,6 +34,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--gap", type=int, default=4)
+    parser.add_argument("--rtl-dir", default="rtl", help="folder of the RTL files that tb/che_tb.f lists")
     args = parser.parse_args()
 
     template = os.environ.get("REQUEST_SIM")
@@ -45,6 +46,14 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     files = args.out / "files.f"
     lines = (ROOT / "tb" / "che_tb.f").read_text().split()
+    rtl_dir = args.rtl_dir.rstrip("/")
+    if rtl_dir != "rtl":
+        lines = [rtl_dir + line[3:] if line.startswith("rtl/") else line for line in lines]
+        missing = [line for line in lines if not (ROOT / line).exists()]
+        if missing:
+            print(f"REQUEST MONITOR CHECK FAIL (missing {missing[0]})")
+            return 1
+        print(f"request monitor: RTL from {rtl_dir}")
     files.write_text("\n".join(lines + ["tests/mutants/che_seq_request_monitor.sv"]) + "\n")
 
     failures = 0
