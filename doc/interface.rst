@@ -212,11 +212,13 @@ Resets
 
 Each reset pin is sampled by a synchronizer in its own domain, so both its
 assertion and its release take effect at a clock edge, the third rising edge
-of the domain's clock after the pin changes. The ports and every register of
-the domain enter and leave reset at that same edge. While the domain is in
-reset, ``pilot_tready`` and ``atom_tvalid`` (core) and ``ring_out_valid``
-(ring) are low, so no port completes a transfer. Until that edge, the ports
-keep working, and a transfer in those cycles is a normal transfer.
+of the domain's clock after the pin changes. While the domain is in reset,
+``pilot_tready`` and ``atom_tvalid`` (core) and ``ring_out_valid`` (ring) are
+low, so no port completes a transfer. Until that edge, the ports keep
+working, and a transfer in those cycles is a normal transfer. The ring's
+registers enter reset at that same edge (below). The core's registers enter
+reset one ``core_clk`` edge later, which changes nothing that you can see,
+because a core reset drops all of the core's work in flight.
 
 ==============  ==========================================================
 reset           effect
@@ -239,19 +241,67 @@ reset           effect
 ==============  ==========================================================
 
 Hold ``ring_rst_n`` low for at least 20 ns, which is four ``ring_clk``
-cycles and covers two synchronizer stages of the core.
-
-Release 2.1 deviates from this section in one point. The ring's ports enter
-reset at the third ``ring_clk`` edge after the pin falls, but the ring's
-registers only at the fourth. A kernel word packet whose last flit arrives at
-that third edge is therefore written into the table, where the reset should
-drop it, and a register write that ends there is carried out and then reset.
-If you send again every packet that a ring reset may have cut, the table is
-right. The ring reset test lists the
-cases (Ring reset test, Expected failure), and the fix is left to a later
-ECO. The two resets may
+cycles and covers two synchronizer stages of the core. The two resets may
 overlap in any way. Hold ``scan_mode`` and ``scan_en`` low in normal
 operation.
+
+Packets at a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The edges are the rising edges of ``ring_clk`` counted from the pin: E1 is
+the first one after ``ring_rst_n`` falls, and the reset acts at E3. At E3
+every register of the ring takes its reset value and ``ring_out_valid``
+goes low, so a flit that arrives at E3 or later is neither acted on nor
+passed on. A flit that arrives at E2 or earlier is passed on as normal. A
+packet takes effect at its end, the edge that samples the first cycle
+without one of its data flits, which is one edge after its last data flit.
+
+=====================================  ========================================
+packet                                 effect at the addressed node
+=====================================  ========================================
+last data flit at E1 or earlier        carried out: a register write, a read
+(ends at E2 or earlier)                (with the ``_HI`` value held), a
+                                       ``COMMIT`` or a kernel word
+last data flit at E2 or later, up to   none, for every command
+the release (ends at E3 or later)
+=====================================  ========================================
+
+A packet whose last data flit arrives at E2 has left the node whole when it
+ends at E3, with its header marked served and a read's data flit filled, so
+you get it back complete. It has no effect at the node all the same: a write
+or ``COMMIT`` is not carried out, a kernel word is not taken, and a read
+holds no ``_HI`` value. A packet that is still passing the node at E3 comes
+back cut.
+
+Send again every packet whose last data flit reaches the node at E2 or
+later, that is more than one ``ring_clk`` cycle after ``ring_rst_n`` falls,
+and every packet sent before the release. A packet whose last data flit
+reaches the node within one cycle after the fall has taken effect. A fall
+close to a ``ring_clk`` edge can be missed by that edge and taken at the next
+one, which moves E1, E2 and E3 one cycle later, and the window covers both
+cases. After a ring reset every register
+reads its reset value, so write the count, threshold, ``COMMIT`` and
+``CTRL`` again in any case.
+
+A kernel word whose packet ended by E2 has been taken by the ring, and the
+core writes it whole, even though the ring's request is reset before the core
+acknowledges it. Only a core reset can cut that handover, and then the core
+reset's rule applies: the word may or may not be written, so load it again.
+
+The release acts at the third rising edge after ``ring_rst_n`` rises (E3').
+The registers hold their reset values up to that edge, and the first header
+that the node takes arrives at the fourth (E4'), so the controller's four
+idle cycles after the pin rises (Register ring) leave one edge to spare.
+
+Releases 2.0 and 2.1 differ in one point. Their ring registers enter reset
+one edge later, at E4, while the ports close at E3. A packet that ends at E3,
+whose last data flit arrives at E2, is therefore carried out: a kernel word
+is written into the table, and a register write or ``COMMIT`` is carried out
+and then reset at E4. Release 2.1's text named these packets wrongly as
+those whose last flit arrives at E3. A controller that sends packets again
+by the window above gets the right table and registers in every release.
+Release 2.2 (ECO 3) removes the difference, and the ring reset test lists
+these cases for releases 2.0 and 2.1 (Ring reset test, Expected failures).
 
 ``core_rst_n`` has no minimum width. Any low pulse that the core's first
 synchronizer stage samples at one ``core_clk`` edge is a full core reset. The
