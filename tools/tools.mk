@@ -259,8 +259,9 @@ $(ECO3_PNR_DIR)/che_clock.tsv: $(ECO3_PNR_DIR)/8_final.odb flow/clock_reference.
 
 eco3-clock-table: $(ECO3_PNR_DIR)/che_clock.tsv
 
-# The project's own checks on the ECO 3 layout: scan flush of its netlist, and the floorplan, clock and
-# crossbar checks on its final database, which has no placement stage of its own
+# The project's own checks on the ECO 3 layout: scan flush of its netlist, and the floorplan and clock checks
+# on its final database. The crossbar check judges global placement, which the ECO keeps from l9 (sign-off's
+# frozen check holds its base layers to l9's), so it runs on l9's global placement stage.
 eco3-checks: $(ECO3_PNR_DIR)/8_final.odb
 	$(MAKE) scan-flush SCAN_NETLIST=$(ECO3_PNR_DIR)/che.v SCAN_CHAINS=$(ECO3_PNR_DIR)/scan_chains.txt \
 	    BUILD=$(ECO3_DIR)
@@ -269,8 +270,8 @@ eco3-checks: $(ECO3_PNR_DIR)/8_final.odb
 	    tests/flow/floorplan_check.tcl
 	CHE_RESULTS=$(ECO3_PNR_DIR) CHECK_STAGE=8_final $(LAYOUT) -log $(ECO3_LOG_DIR)/clock_check.log \
 	    tests/flow/clock_check.tcl
-	CHE_RESULTS=$(ECO3_PNR_DIR) CHECK_STAGE=8_final CHECK_DENSITY=0 $(LAYOUT) \
-	    -log $(ECO3_LOG_DIR)/crossbar_check.log tests/flow/crossbar_check.tcl
+	CHE_RESULTS=$(PNR_DIR) CHECK_STAGE=4_1_global $(LAYOUT) -log $(ECO3_LOG_DIR)/crossbar_check.log \
+	    tests/flow/crossbar_check.tcl
 
 # Four-state reset check on the patched copy of the RTL
 eco3-xprop: $(ECO3_SRC)/patched
