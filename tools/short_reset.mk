@@ -24,16 +24,29 @@ short-reset:
 
 RING_RESET_RTL_DIR ?= rtl
 RING_RESET_RTL ?= $(patsubst rtl/%,$(RING_RESET_RTL_DIR)/%,$(RTL))
+RING_RESET_NETLIST ?=
 RING_RESET_OUT ?= $(BUILD)/ring_reset
 RING_RESET_FLAGS ?=
-RING_RESET_TIMEOUT ?= 600
+
+# Seconds before a simulation is stopped; a netlist takes about eight minutes
+RING_RESET_TIMEOUT ?= $(if $(RING_RESET_NETLIST),3600,600)
+
+# Expected failures: frozen for rtl/ and layout l9 (releases 2.0 and 2.1), eco3 for release 2.2
+RING_RESET_EXPECT ?= frozen
+
+# Runs from a random start of every register and SRAM word of che, seeds 1 to N (RTL only)
+RING_RESET_RANDOM_STARTS ?= 4
 
 # Core period of the bench in ps, the 1.6 GHz grade's 625 unless given
 RING_RESET_PERIOD_PS ?= 625
 
 .PHONY: ring-reset
 
+# The RTL by default, the netlist when one is given. A netlist starts from unknown values, with the timing
+# checks and paths of the cell models off.
 ring-reset:
-	RING_RESET_SIM='poppy sim -f {files} --top {top} --seed $(SIM_SEED) --threads $(SIM_THREADS) {args}' \
-	    python3 tests/reset/ring_reset.py --out $(RING_RESET_OUT) --seed $(SIM_SEED) \
-	    --timeout $(RING_RESET_TIMEOUT) --period-ps $(RING_RESET_PERIOD_PS) $(RING_RESET_FLAGS) $(RING_RESET_RTL)
+	RING_RESET_SIM='poppy sim -f {files} --top {top} --seed $(SIM_SEED) --threads $(SIM_THREADS) $(if $(RING_RESET_NETLIST),-nospecify ){args}' \
+	RING_RESET_RANDOM_SIM='poppy sim -f {files} --top {top} --seed $(SIM_SEED) --threads $(SIM_THREADS) --two-state=random:{draw} --two-state-module che {args}' \
+	    python3 tests/reset/ring_reset.py --out $(RING_RESET_OUT) --seed $(SIM_SEED) --expect $(RING_RESET_EXPECT) \
+	    --timeout $(RING_RESET_TIMEOUT) --period-ps $(RING_RESET_PERIOD_PS) --random-starts $(RING_RESET_RANDOM_STARTS) \
+	    $(RING_RESET_FLAGS) $(if $(RING_RESET_NETLIST),--netlist $(RING_RESET_NETLIST),$(RING_RESET_RTL))
