@@ -133,13 +133,19 @@ short-reset-grades:
 	    $(MAKE) short-reset SHORT_RESET_PERIOD_PS=$$period SHORT_RESET_OUT=$(BUILD)/short_reset_$$period || exit 1; \
 	done
 
-# Ring resets of the interface's minimum width at both grades, with shorter pulses recorded
+# Ring resets of the interface's minimum width at both grades on the frozen RTL, with its listed failures and
+# shorter pulses recorded
 ring-reset-grades:
 	status=0; \
 	for period in 625 680; do \
 	    $(MAKE) ring-reset RING_RESET_PERIOD_PS=$$period RING_RESET_OUT=$(BUILD)/ring_reset_$$period || status=1; \
 	done; \
 	exit $$status
+
+# The ring reset test on l9's routed netlist at the 1.6 GHz grade, with the list of the frozen design
+.PHONY: ring-reset-gate
+ring-reset-gate:
+	$(MAKE) ring-reset RING_RESET_NETLIST=$(PNR_DIR)/che.v RING_RESET_PERIOD_PS=625 RING_RESET_OUT=$(BUILD)/ring_reset_gate
 
 # Two-copy proofs that each SRAM wrapper with its clock gate equals the ungated wrapper of release 1.2
 sram-gate-proof:

@@ -64,7 +64,22 @@ module che_ring_reset_tb;
   localparam int SITUATION_IDLE = 0;
   localparam int SITUATION_WRITE = 1;
   localparam int SITUATION_KERNEL = 2;
-  localparam int SITUATIONS = 3;
+  localparam int SITUATION_GRID = 3;
+  localparam int SITUATION_BOTH = 4;
+  localparam int SITUATION_HANDOVER = 5;
+  localparam int SITUATION_COMMIT = 6;
+  localparam int SITUATION_MIRROR = 7;
+  localparam int SITUATIONS = 8;
+  localparam int SHORT_SITUATIONS = 3;
+
+  // Sweeps of the acting edge: kernel packets ending at E3 down to E-6, COMMIT writes ending at E3 down to E-5,
+  // and pins falling 0 to 19 ring cycles after a grid's last record
+  localparam int HANDOVER_OFFSETS = 10;
+  localparam int COMMIT_OFFSETS = 9;
+  localparam int MIRROR_OFFSETS = 20;
+
+  // Plan a packet's edges this many ring cycles ahead, so that a packet ending at E-6 still starts in the future
+  localparam int PLAN_LEAD_RING_CYCLES = 24;
 
   // Ports
   logic core_clk = 1'b0;
@@ -160,6 +175,11 @@ module che_ring_reset_tb;
   logic [63:0] early_set_records [PROBES][$];
   logic [7:0] early_set_status [PROBES];
   int probe_bound [PROBES];
+
+  // A kernel word whose marked copy changes the probes under the reset set, and what they give with it
+  int marked_word = -1;
+  logic [63:0] marked_set_records [PROBES][$];
+  logic [7:0] marked_set_status [PROBES];
 
   // Set committed before every pulse, unlike the reset values in every register of the set
   localparam logic [15:0] EARLY_COUNT = 16'd1;
@@ -335,6 +355,7 @@ module che_ring_reset_tb;
   longint beats_moved = 0;
   logic [63:0] records [$];
   logic records_last [$];
+  longint last_record_ps = 0;
   int port_faults = 0;
   string port_fault = "";
 
@@ -358,6 +379,7 @@ module che_ring_reset_tb;
         if ($isunknown({atom_tdata, atom_tlast})) port_error("atom_tdata or atom_tlast unknown");
         records.push_back(atom_tdata);
         records_last.push_back(atom_tlast);
+        last_record_ps = now_ps();
       end
     end
   end
@@ -379,6 +401,8 @@ module che_ring_reset_tb;
   logic [15:0] ring_out_header = '0;
   bit answer_next = 1'b0;
   logic [23:0] ring_responses [$];
+  bit capture_on = 1'b0;
+  logic [16:0] captured [$];
 
   always begin
     @(negedge ring_clk);
@@ -387,6 +411,7 @@ module che_ring_reset_tb;
       if (ring_pin_history[2] !== 1'b1 && ring_out_valid !== 1'b0) port_error("ring_out_valid high in reset");
       else if ($isunknown(ring_out_valid)) port_error("ring_out_valid unknown");
       if (ring_out_valid === 1'b1 && (!in_valid_before || ring_out_start !== in_start_before)) unasked_flits++;
+      if (capture_on && ring_out_valid === 1'b1) captured.push_back({ring_out_start, ring_out_data});
     end
     if (monitor_on && ring_out_valid === 1'b1) begin
       if (ring_out_start === 1'b1) begin
@@ -540,6 +565,12 @@ module che_ring_reset_tb;
       return;
     end
     wait_records(0, grid_bound(slot), waited);
+    check_records(slot, waited, fault);
+  endtask
+
+  // Compare the records taken so far with expected.hex
+  task automatic check_records(int slot, int waited, output string fault);
+    fault = "";
     for (int i = 0; i < expected_count[slot]; i++) begin
       if (i >= records.size()) begin
         fault = $sformatf("hang after %0d cycles, %0d of %0d records", waited, i, expected_count[slot]);
@@ -557,6 +588,18 @@ module che_ring_reset_tb;
     end
     if (records.size() > expected_count[slot])
       fault = $sformatf("%0d records more than expected", records.size() - expected_count[slot]);
+  endtask
+
+  // Wait for a record with atom_tlast and nothing more
+  task automatic wait_last_record(int limit, output int waited);
+    bit closed;
+    waited = 0;
+    closed = 1'b0;
+    while (!closed && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+      foreach (records_last[i]) if (records_last[i] === 1'b1) closed = 1'b1;
+    end
   endtask
 
   // Send one grid and keep whatever records it gives within the limit
@@ -608,8 +651,10 @@ module che_ring_reset_tb;
     string fault;
     bit reset_like;
     bit early_like;
+    bit marked_like;
     reset_like = 1'b1;
     early_like = 1'b1;
+    marked_like = marked_word >= 0;
     detail = "";
     held = "";
     reg_write(REG_CTRL, 16'h0001);
@@ -625,9 +670,12 @@ module che_ring_reset_tb;
         reset_like = 1'b0;
       if (!same_records(taken, early_set_records[probe]) || status_grid_bits != early_set_status[probe])
         early_like = 1'b0;
+      if (marked_word < 0 || !same_records(taken, marked_set_records[probe])
+          || status_grid_bits != marked_set_status[probe])
+        marked_like = 1'b0;
       if (held == "hang") break;
     end
-    if (held == "") held = reset_like ? "reset" : early_like ? "kept" : "other";
+    if (held == "") held = reset_like ? "reset" : early_like ? "kept" : marked_like ? "written" : "other";
   endtask
 
   // The atoms and stop reason of a grid run under the cases' set; near_paths gives the same records under the
@@ -681,23 +729,39 @@ module che_ring_reset_tb;
     expect_reg(REG_ERROR, 16'h0000, what, fault);
   endtask
 
+  // What the probes must show after the reset: the reset set, the reset set with the marked word, or either
+  localparam int WANT_RESET = 0;
+  localparam int WANT_WRITTEN = 1;
+  localparam int WANT_EITHER = 2;
+
   // After a full ring reset: check the reset values, set up again, reload the cut kernel word and run a grid
-  task automatic recover_from_reset(longint rise_ps, int slot, int reload_word, output string fault);
+  task automatic recover_from_reset(longint rise_ps, int slot, int reload_word, int want, output string outcome,
+                                    output string fault);
     string held;
     string detail;
     fault = "";
+    outcome = "";
     check_reset_values(rise_ps, fault);
 
-    // Enable the core alone; the probes must show the reset set
+    // Enable the core alone; the probes must show the reset set, with the marked word where it was taken
     if (fault == "") begin
       probe_set(held, detail);
-      if (held == "hang") fault = $sformatf("a probe grid hung after the ring reset (%s)", detail);
-      else if (held != "reset") fault = $sformatf("the probe grids do not show the reset set (%s)", detail);
+      if (held == "hang")
+        fault = $sformatf("a probe grid hung after the ring reset (%s)", detail);
+      else if (want == WANT_RESET && held != "reset")
+        fault = $sformatf("the probe grids do not show the reset set (%s)", detail);
+      else if (want == WANT_WRITTEN && held != "written")
+        fault = $sformatf("the probe grids do not show the reset set with the kernel word written (%s)", detail);
+      else if (want == WANT_EITHER && held != "reset" && held != "written")
+        fault = $sformatf("the probe grids show neither outcome of the kernel word (%s)", detail);
+      outcome = held == "written" ? "word written" : held == "reset" ? "word not written" : "";
       reg_write(REG_CTRL, 16'h0000);
     end
 
-    // Reload the cut kernel word with enable off, write the set and run the next grid
-    if (reload_word >= 0) kernel_write(8'(reload_word), kernel_words[reload_word]);
+    // Reload the cut kernel word, or the table after a core reset, with enable off; write the set and run the
+    // next grid
+    if (want == WANT_EITHER) load_table();
+    else if (reload_word >= 0) kernel_write(8'(reload_word), kernel_words[reload_word]);
     write_set();
     check_set("after the set was written again", fault);
     if (fault == "") run_grid(slot, fault);
@@ -759,44 +823,52 @@ module che_ring_reset_tb;
   // ---------------------------------------------------------------------------
   // Situations
 
-  string situation_name [SITUATIONS] = '{"idle", "write", "kernel"};
+  string situation_name [SITUATIONS] = '{"idle", "write", "kernel", "grid", "both", "handover", "commit", "mirror"};
 
-  // Lower ring_rst_n at fall_ps for width_ps, with the situation's packet placed so that it is open at E3.
-  // The write packet follows a read of ATOM_COUNT straight away, so the ring is busy from E0 or E-1.
-  task automatic pulse_in_situation(int situation, longint fall_ps, int width_ps, int cut, int word,
-                                    logic [127:0] content);
-    logic [16:0] flits [$];
+  // Lower ring_rst_n at fall_ps for width_ps, and core_rst_n with it where asked, with the flits placed so that
+  // the packet ends at E(end_edge): the last flit arrives one edge earlier
+  task automatic pulse(longint fall_ps, int width_ps, logic [16:0] flits [$], int end_edge, bit with_core);
     longint first_edge_ps;
-    flits.delete();
-    first_edge_ps = ring_edge(fall_ps, 0);
-    case (situation)
-
-      // The write ends at E3 (cut 0) or its data flit arrives at E3 (cut 1)
-      SITUATION_WRITE: begin
-        flits.push_back({1'b1, header(CMD_READ, REG_ATOM_COUNT)});
-        flits.push_back({1'b0, 16'($urandom)});
-        flits.push_back({1'b1, header(CMD_WRITE, REG_THRESH_LO)});
-        flits.push_back({1'b0, MARKER});
-        first_edge_ps = ring_edge(fall_ps, cut - 1);
-      end
-
-      // Data flit cut - 1 arrives at E3, or the packet ends there for cut 9
-      SITUATION_KERNEL: begin
-        flits.push_back({1'b1, header(CMD_KERNEL, 8'(word))});
-        for (int i = 0; i < 8; i++) flits.push_back({1'b0, content[16*i +: 16]});
-        first_edge_ps = ring_edge(fall_ps, 3 - cut);
-      end
-      default: ;
-    endcase
+    first_edge_ps = ring_edge(fall_ps, end_edge - flits.size());
     fork
       if (flits.size() != 0) send_flits_at(first_edge_ps, flits);
       begin
         wait_until_ps(fall_ps);
         ring_rst_n = 1'b0;
+        if (with_core) core_rst_n = 1'b0;
         #(width_ps / 1000.0);
         ring_rst_n = 1'b1;
+        if (with_core) core_rst_n = 1'b1;
       end
     join
+  endtask
+
+  function automatic void kernel_flits(int word, logic [127:0] content, ref logic [16:0] flits [$]);
+    flits.delete();
+    flits.push_back({1'b1, header(CMD_KERNEL, 8'(word))});
+    for (int i = 0; i < 8; i++) flits.push_back({1'b0, content[16*i +: 16]});
+  endfunction
+
+  // The write follows a read of ATOM_COUNT straight away, so the ring is busy from E0 or E-1. It ends at E3 (cut 0)
+  // or E4 (cut 1). A kernel packet ends at E3 (cut 9), or its data flit cut - 1 arrives at E3.
+  task automatic pulse_in_situation(int situation, longint fall_ps, int width_ps, int cut, int word,
+                                    logic [127:0] content);
+    logic [16:0] flits [$];
+    flits.delete();
+    case (situation)
+      SITUATION_WRITE: begin
+        flits.push_back({1'b1, header(CMD_READ, REG_ATOM_COUNT)});
+        flits.push_back({1'b0, 16'($urandom)});
+        flits.push_back({1'b1, header(CMD_WRITE, REG_THRESH_LO)});
+        flits.push_back({1'b0, MARKER});
+        pulse(fall_ps, width_ps, flits, cut + 3, 1'b0);
+      end
+      SITUATION_KERNEL: begin
+        kernel_flits(word, content, flits);
+        pulse(fall_ps, width_ps, flits, 12 - cut, 1'b0);
+      end
+      default: pulse(fall_ps, width_ps, flits, 0, 1'b0);
+    endcase
   endtask
 
   // Leave the ring idle for the four cycles after the pin rose
@@ -805,20 +877,74 @@ module che_ring_reset_tb;
     repeat (RING_IDLE_AFTER_RESET) @(posedge ring_clk);
   endtask
 
+  function automatic string edge_name(int number);
+    return $sformatf("E%0d", number);
+  endfunction
+
+  function automatic string kernel_text(int word, int end_edge);
+    if (end_edge > 3)
+      return $sformatf("kernel word %0d data flit %0d at E3, last data flit at %s, end edge %s", word, 11 - end_edge,
+                       edge_name(end_edge - 1), edge_name(end_edge));
+    return $sformatf("kernel word %0d last data flit at %s, end edge %s", word, edge_name(end_edge - 1),
+                     edge_name(end_edge));
+  endfunction
+
   function automatic string cut_text(int situation, int cut, int word);
     case (situation)
-      SITUATION_WRITE: return cut == 0 ? "write ends at E3" : "write data at E3";
-      SITUATION_KERNEL: return cut == 9 ? $sformatf("kernel word %0d ends at E3", word)
-                                        : $sformatf("kernel word %0d data flit %0d at E3", word, cut - 1);
+      SITUATION_WRITE: return cut == 0 ? "write data at E2, end edge E3" : "write data at E3, end edge E4";
+      SITUATION_KERNEL: return kernel_text(word, 12 - cut);
       default: return "no packet";
     endcase
+  endfunction
+
+  // Judge what left the node of a packet ending at E(end_edge): the flits that arrived at E2 or earlier, or at
+  // the fourth edge after the pin rose or later, each once, a header with served set
+  function automatic string ring_out_text(logic [16:0] sent [$], int end_edge, longint fall_ps, longint rise_ps,
+                                          inout string fault);
+    logic [16:0] wanted [$];
+    logic [16:0] flit;
+    int arrival;
+    int release_edge;
+    int forwarded;
+    release_edge = int'((ring_edge(rise_ps, 0) - ring_edge(fall_ps, 0)) / RING_PERIOD_PS) + 4;
+    forwarded = 0;
+    foreach (sent[i]) begin
+      arrival = end_edge - sent.size() + i;
+      if (arrival > 2 && arrival < release_edge) continue;
+      flit = sent[i];
+      if (i == 0) flit[15] = 1'b1;
+      wanted.push_back(flit);
+      if (arrival <= 2) forwarded++;
+    end
+    if (fault == "" && captured.size() != wanted.size())
+      fault = $sformatf("%0d of %0d flits left on ring_out, %0d expected", captured.size(), sent.size(),
+                        wanted.size());
+    foreach (captured[i])
+      if (fault == "" && i < wanted.size() && captured[i] !== wanted[i])
+        fault = $sformatf("ring_out flit %0d of the packet reads %h, expected %h", i, captured[i], wanted[i]);
+    if (captured.size() == sent.size()) return "ring_out whole with the served header";
+    if (captured.size() <= forwarded)
+      return $sformatf("ring_out cut after %0d of %0d flits", captured.size(), sent.size());
+    return $sformatf("ring_out cut after %0d of %0d flits, %0d more after the release", forwarded, sent.size(),
+                     captured.size() - forwarded);
   endfunction
 
   // Commit the early set, so that every register of the set differs from its reset value, and write enable off
   // before a kernel packet; let the set cross before the pulse
   task automatic prepare(int situation);
-    commit_set(EARLY_COUNT, EARLY_THRESHOLD);
-    if (situation == SITUATION_KERNEL) reg_write(REG_CTRL, 16'h0000);
+    case (situation)
+      SITUATION_GRID, SITUATION_MIRROR: write_set();
+      SITUATION_COMMIT: begin
+        commit_set(16'(committed_count), 32'(committed_threshold));
+        reg_write(REG_ATOM_COUNT, EARLY_COUNT);
+        reg_write(REG_THRESH_LO, EARLY_THRESHOLD[15:0]);
+        reg_write(REG_THRESH_HI, EARLY_THRESHOLD[31:16]);
+      end
+      default: begin
+        commit_set(EARLY_COUNT, EARLY_THRESHOLD);
+        if (situation inside {SITUATION_KERNEL, SITUATION_BOTH, SITUATION_HANDOVER}) reg_write(REG_CTRL, 16'h0000);
+      end
+    endcase
     repeat (STATUS_WAIT_RING_CYCLES) @(negedge ring_clk);
   endtask
 
@@ -846,9 +972,6 @@ module che_ring_reset_tb;
   // Hold both resets for 40 ns, release the ring and leave four idle cycles, then the core; end the
   // intake's discarding with one pilot_tlast beat and load the kernel table with enable off
   task automatic restart(output string fault);
-    bit ready;
-    int result;
-    int waited;
     fault = "";
     pilot_tvalid = 1'b0;
     atom_tready = 1'b1;
@@ -865,6 +988,15 @@ module che_ring_reset_tb;
     repeat (RING_IDLE_AFTER_RESET) ring_flit(1'b0, 1'b0, 16'h0000);
     @(negedge core_clk);
     core_rst_n = 1'b1;
+    core_return(fault);
+  endtask
+
+  // Wait for the intake after a core reset, end its discarding and take the abort record
+  task automatic core_return(output string fault);
+    bit ready;
+    int result;
+    int waited;
+    fault = "";
     wait_ready(ready);
     if (!ready) begin
       fault = "pilot_tready low after the resets";
@@ -894,6 +1026,60 @@ module che_ring_reset_tb;
     for (int word = 0; word < KERNEL_WORDS; word++) kernel_write(8'(word), kernel_words[word]);
     reg_read(REG_ERROR, value);
     if (value !== 16'h0000) setup_error($sformatf("ERROR reads %h after the kernel table load", value));
+  endtask
+
+  // Write a marked word in turn for the first words that near_paths reads, until one changes the probes under the
+  // reset set, and keep what they give with it. A word written whole must give exactly these.
+  localparam int MARKED_TRIES = 8;
+
+  task automatic find_marked_word();
+    logic [63:0] taken [$];
+    logic [15:0] value;
+    bit closed;
+    bit differs;
+    string fault;
+    int word;
+    for (int attempt = 0; attempt < MARKED_TRIES && marked_word < 0; attempt++) begin
+      word = used_words[1][(attempt * 5) % used_words[1].size()];
+      reg_write(REG_CTRL, 16'h0000);
+      kernel_write(8'(word), kernel_words[word] ^ {8{CORRUPTION}});
+      reg_write(REG_CTRL, 16'h0001);
+      differs = 1'b0;
+      closed = 1'b1;
+      for (int probe = 0; probe < PROBES && closed; probe++) begin
+        sample_grid(probe_slot[probe], probe_bound[probe], taken, closed, fault);
+        if (fault != "") closed = 1'b0;
+        if (closed) note_grid_status(fault);
+        if (fault != "") closed = 1'b0;
+        marked_set_records[probe] = taken;
+        marked_set_status[probe] = status_grid_bits;
+        if (!same_records(taken, reset_set_records[probe]) || status_grid_bits != reset_set_status[probe])
+          differs = 1'b1;
+      end
+
+      // Restore the word, or restart and load the table where the core may still be busy with a probe
+      if (closed) begin
+        reg_write(REG_CTRL, 16'h0000);
+        kernel_write(8'(word), kernel_words[word]);
+        reg_read(REG_ERROR, value);
+        if (value !== 16'h0000) setup_error($sformatf("ERROR reads %h after the marked word %0d", value, word));
+      end else begin
+        clear_records();
+        restart(fault);
+        if (fault != "") setup_error({"after a marked word: ", fault});
+        load_table();
+      end
+      note($sformatf("marked word %0d: %s", word, !closed ? "a probe did not end" : differs ? "changes the probes"
+                                                                                       : "leaves the probes"));
+      if (closed && differs) marked_word = word;
+    end
+    reg_write(REG_CTRL, 16'h0001);
+    if (marked_word < 0) setup_error("no marked kernel word changes the probes");
+    else
+      note($sformatf("marked word %0d: all_zero %0d records, STATUS bits 7:2 %h; near_paths %0d records, first %h, %s %h",
+                     marked_word, marked_set_records[0].size(), marked_set_status[0], marked_set_records[1].size(),
+                     marked_set_records[1].size() == 0 ? NO_RECORD : marked_set_records[1][0], "STATUS bits 7:2",
+                     marked_set_status[1]));
   endtask
 
   task automatic bring_up();
@@ -937,6 +1123,8 @@ module che_ring_reset_tb;
       note($sformatf("probe %s under the reset set: %0d records, first %h, the last %0d cycles after the last beat, %s %h",
                      slot_name[slot], taken.size(), taken[0], latency, "STATUS bits 7:2", status_grid_bits));
     end
+    find_marked_word();
+    if (setup_fault != "") return;
     commit_set(EARLY_COUNT, EARLY_THRESHOLD);
     for (int probe = 0; probe < PROBES; probe++) begin
       sample_grid(probe_slot[probe], probe_bound[probe], taken, closed, fault);
@@ -995,44 +1183,133 @@ module che_ring_reset_tb;
   int failed_cases = 0;
   int failing_cases [$];
 
-  task automatic run_full_case(int index, int situation, int ring_eighth, int core_eighth, output bit recovered);
+  // The parameter is the cut of a write or kernel packet, the end edge of a swept packet, the pin's delay after the
+  // last pilot beat in core cycles (grid) or after the last record in ring cycles (mirror)
+  task automatic run_full_case(int index, int situation, int ring_eighth, int core_eighth, int param,
+                               output bit recovered);
+    logic [16:0] flits [$];
+    longint earliest_ps;
+    longint anchor_ps;
     longint fall_ps;
     longint rise_ps;
     int slot;
-    int cut;
+    int flight;
     int word;
+    int end_edge;
+    int want;
+    int waited;
+    int result;
     int unasked_before;
     string fault;
+    string later_fault;
     string detail;
+    string packet;
+    string outcome;
 
     slot = index % CASES;
-    cut = situation == SITUATION_KERNEL ? 1 + (ring_eighth + core_eighth + index / 64) % 9
-                                        : (ring_eighth + core_eighth) % 2;
-    word = situation == SITUATION_KERNEL ? used_words[1][(index * 7) % used_words[1].size()] : -1;
+    flight = CASES - 1 - slot;
+    word = -1;
+    end_edge = 0;
+    want = WANT_RESET;
+    packet = "no packet";
+    flits.delete();
     unasked_before = unasked_flits;
     port_faults = 0;
     port_fault = "";
     fault = "";
     recovered = 1'b1;
 
-    // Apply the pulse in its situation. A cut kernel packet carries its word with bit 14 of every half flipped,
-    // because the inverse of a zero word, of which the table has many, can leave a grid unchanged.
+    // Choose the packet. A kernel packet carries its word with bit 14 of every half flipped, because the inverse
+    // of a zero word, of which the table has many, can leave a grid unchanged.
+    case (situation)
+      SITUATION_WRITE: begin
+        flits.push_back({1'b1, header(CMD_READ, REG_ATOM_COUNT)});
+        flits.push_back({1'b0, 16'($urandom)});
+        flits.push_back({1'b1, header(CMD_WRITE, REG_THRESH_LO)});
+        flits.push_back({1'b0, MARKER});
+        end_edge = param + 3;
+        packet = cut_text(situation, param, word);
+      end
+      SITUATION_KERNEL, SITUATION_BOTH, SITUATION_HANDOVER: begin
+        word = situation == SITUATION_KERNEL ? used_words[1][(index * 7) % used_words[1].size()] : marked_word;
+        end_edge = situation == SITUATION_KERNEL ? 12 - param : param;
+        kernel_flits(word, kernel_words[word] ^ {8{CORRUPTION}}, flits);
+        packet = kernel_text(word, end_edge);
+        if (situation == SITUATION_BOTH) want = WANT_EITHER;
+        else if (end_edge <= 2) want = WANT_WRITTEN;
+      end
+      SITUATION_COMMIT: begin
+        flits.push_back({1'b1, header(CMD_WRITE, REG_COMMIT)});
+        flits.push_back({1'b0, 16'h0001});
+        end_edge = param;
+        packet = $sformatf("COMMIT data at %s, end edge %s", edge_name(end_edge - 1), edge_name(end_edge));
+      end
+      default: ;
+    endcase
+
+    // Set the registers up, then start the grid in flight or run a grid to its last record
     prepare(situation);
-    fall_ps = plan_fall(now_ps() + 12 * RING_PERIOD_PS, ring_eighth, core_eighth, FULL_RESET_PS);
+    earliest_ps = now_ps() + longint'(PLAN_LEAD_RING_CYCLES) * RING_PERIOD_PS;
+    anchor_ps = 0;
+    if (situation inside {SITUATION_GRID, SITUATION_MIRROR}) begin
+      if (records.size() != 0) fault = $sformatf("%0d records moved with no grid sent", records.size());
+      stream_grid(flight, grid_bound(flight), result);
+      if (fault == "" && result != BEAT_MOVED)
+        fault = $sformatf("hang, pilot beat %0d of %s not taken", grid_beats_sent, slot_name[flight]);
+      earliest_ps = now_ps() + longint'(param) * core_period_ps;
+      if (situation == SITUATION_MIRROR) begin
+        wait_last_record(grid_bound(flight), waited);
+        anchor_ps = last_record_ps;
+        earliest_ps = anchor_ps + longint'(param) * RING_PERIOD_PS;
+      end
+    end
+
+    // Apply the pulse
+    fall_ps = plan_fall(earliest_ps, ring_eighth, core_eighth, FULL_RESET_PS);
     if (fall_ps < 0) begin
       setup_error($sformatf("no clear fall for eighths %0d and %0d", ring_eighth, core_eighth));
       recovered = 1'b0;
       return;
     end
     rise_ps = fall_ps + FULL_RESET_PS;
-    pulse_in_situation(situation, fall_ps, FULL_RESET_PS, cut, word,
-                       situation == SITUATION_KERNEL ? kernel_words[word] ^ {8{CORRUPTION}} : '0);
-    detail = $sformatf("ring phase %0d ps, core phase %0d ps, %s", ring_phase_of(fall_ps), core_phase_of(fall_ps),
-                       cut_text(situation, cut, word));
-
-    // Four idle cycles, then the checks and the next grid
+    captured.delete();
+    capture_on = 1'b1;
+    pulse(fall_ps, FULL_RESET_PS, flits, end_edge, situation == SITUATION_BOTH);
     idle_after_reset(rise_ps);
-    recover_from_reset(rise_ps, slot, word, fault);
+    capture_on = 1'b0;
+    if (situation inside {SITUATION_KERNEL, SITUATION_BOTH, SITUATION_HANDOVER, SITUATION_COMMIT})
+      packet = {packet, ", ", ring_out_text(flits, end_edge, fall_ps, rise_ps, fault)};
+    case (situation)
+      SITUATION_GRID: packet = $sformatf("%s in flight, pin %0d core cycles after its last beat", slot_name[flight],
+                                         param);
+      SITUATION_MIRROR: packet = $sformatf("pin %0d ring cycles after the last record of %s",
+                                           (fall_ps - anchor_ps) / RING_PERIOD_PS, slot_name[flight]);
+      default: ;
+    endcase
+    detail = $sformatf("ring phase %0d ps, core phase %0d ps, %s", ring_phase_of(fall_ps), core_phase_of(fall_ps),
+                       packet);
+
+    // The core comes back from its own reset; STATUS then shows no grid
+    if (situation == SITUATION_BOTH) begin
+      core_return(later_fault);
+      if (fault == "" && later_fault != "") fault = {"after the core reset: ", later_fault};
+      status_grid_bits = 8'h00;
+    end
+
+    // The grid in flight ends with the set that the core held
+    if (situation inside {SITUATION_GRID, SITUATION_MIRROR}) begin
+      if (situation == SITUATION_GRID) wait_records(0, grid_bound(flight), waited);
+      else repeat (RECORD_QUIET_CYCLES) @(negedge core_clk);
+      check_records(flight, waited, later_fault);
+      if (fault == "" && later_fault != "") fault = {"the grid in flight: ", later_fault};
+      clear_records();
+      status_grid_bits = grid_status[flight];
+    end
+
+    // The checks and the next grid
+    recover_from_reset(rise_ps, slot, word, want, outcome, later_fault);
+    if (fault == "") fault = later_fault;
+    if (situation == SITUATION_BOTH && outcome != "") detail = {detail, ", ", outcome};
     if (fault == "" && port_faults != 0) fault = port_fault;
     if (fault == "" && unasked_flits != unasked_before) fault = $sformatf("%0d ring flits left the node unasked",
                                                                         unasked_flits - unasked_before);
@@ -1090,6 +1367,7 @@ module che_ring_reset_tb;
     string packet;
     string core_set;
     string recovery;
+    string outcome;
     string fault;
 
     slot = index % CASES;
@@ -1142,7 +1420,7 @@ module che_ring_reset_tb;
     rise_ps = fall_ps + FULL_RESET_PS;
     pulse_in_situation(SITUATION_IDLE, fall_ps, FULL_RESET_PS, 0, -1, '0);
     idle_after_reset(rise_ps);
-    recover_from_reset(rise_ps, slot, situation == SITUATION_KERNEL ? word : -1, fault);
+    recover_from_reset(rise_ps, slot, situation == SITUATION_KERNEL ? word : -1, WANT_RESET, outcome, fault);
     recovery = fault == "" ? "recovered" : "not recovered";
 
     $display("SHORT %0d %s width %0d ps ring %0d/8 core %0d/8 (ring phase %0d ps, core phase %0d ps, %s): %s",
@@ -1160,26 +1438,82 @@ module che_ring_reset_tb;
   int full_situation [$];
   int full_ring_eighth [$];
   int full_core_eighth [$];
+  int full_param [$];
   int short_situation [$];
   int short_width [$];
   int short_ring_eighth [$];
   int short_core_eighth [$];
 
-  // Every situation meets each pair of ring and core eighths once; short pulses take four pairs a width
-  function automatic void plan_cases();
+  function automatic void add_case(int situation, int ring_eighth, int core_eighth, int param);
+    full_situation.push_back(situation);
+    full_ring_eighth.push_back(ring_eighth);
+    full_core_eighth.push_back(core_eighth);
+    full_param.push_back(param);
+  endfunction
+
+  // The idle, write and kernel situations, a grid in flight and both resets meet each pair of ring and core
+  // eighths once. The sweeps move the acting edge one ring cycle at a time over each transfer between the clocks,
+  // at four or two pairs of eighths. Short pulses take four pairs a width. A random start keeps the first and the
+  // middle case of each situation and no short pulse.
+  function automatic void plan_cases(bit random_start);
     int widths [$];
+    int ring_eighth;
+    int core_eighth;
+    int total [SITUATIONS];
+    int seen [SITUATIONS];
+    int situations [$];
+    int ring_eighths [$];
+    int core_eighths [$];
+    int params [$];
     for (int pair = 0; pair < EIGHTHS * EIGHTHS; pair++) begin
-      for (int situation = 0; situation < SITUATIONS; situation++) begin
-        full_situation.push_back(situation);
-        full_ring_eighth.push_back(pair % EIGHTHS);
-        full_core_eighth.push_back((pair / EIGHTHS + pair % EIGHTHS) % EIGHTHS);
-      end
+      ring_eighth = pair % EIGHTHS;
+      core_eighth = (pair / EIGHTHS + pair % EIGHTHS) % EIGHTHS;
+      add_case(SITUATION_IDLE, ring_eighth, core_eighth, 0);
+      add_case(SITUATION_WRITE, ring_eighth, core_eighth, (ring_eighth + core_eighth) % 2);
+      add_case(SITUATION_KERNEL, ring_eighth, core_eighth,
+               1 + (ring_eighth + core_eighth + full_situation.size() / 64) % 9);
     end
+    for (int pair = 0; pair < EIGHTHS * EIGHTHS; pair++)
+      add_case(SITUATION_GRID, pair % EIGHTHS, (pair / EIGHTHS + pair % EIGHTHS) % EIGHTHS, 16 + (pair * 1117) % 7000);
+    for (int pair = 0; pair < EIGHTHS * EIGHTHS; pair++)
+      add_case(SITUATION_BOTH, pair % EIGHTHS, (pair / EIGHTHS + 3 * pair) % EIGHTHS, 1 + (pair + pair / EIGHTHS) % 2);
+    for (int offset = 0; offset < HANDOVER_OFFSETS; offset++)
+      for (int phase = 0; phase < 4; phase++)
+        add_case(SITUATION_HANDOVER, (2 * phase + offset) % EIGHTHS, (2 * phase + 1 + 3 * offset) % EIGHTHS, 3 - offset);
+    for (int offset = 0; offset < COMMIT_OFFSETS; offset++)
+      for (int phase = 0; phase < 4; phase++)
+        add_case(SITUATION_COMMIT, (2 * phase + 1 + offset) % EIGHTHS, (2 * phase + 3 * offset) % EIGHTHS, 3 - offset);
+    for (int offset = 0; offset < MIRROR_OFFSETS; offset++)
+      for (int phase = 0; phase < 2; phase++)
+        add_case(SITUATION_MIRROR, (4 * phase + offset) % EIGHTHS, (5 * phase + 3 * offset) % EIGHTHS, offset);
+
+    if (random_start) begin
+      foreach (total[i]) begin
+        total[i] = 0;
+        seen[i] = 0;
+      end
+      foreach (full_situation[i]) total[full_situation[i]]++;
+      situations = full_situation;
+      ring_eighths = full_ring_eighth;
+      core_eighths = full_core_eighth;
+      params = full_param;
+      full_situation.delete();
+      full_ring_eighth.delete();
+      full_core_eighth.delete();
+      full_param.delete();
+      foreach (situations[i]) begin
+        if (seen[situations[i]] == 0 || seen[situations[i]] == total[situations[i]] / 2)
+          add_case(situations[i], ring_eighths[i], core_eighths[i], params[i]);
+        seen[situations[i]]++;
+      end
+      return;
+    end
+
     widths = '{15000, 10000, 7500, 5000, 2500, 1250, 0, 400, 100};
     widths[6] = core_period_ps;
     foreach (widths[w]) begin
       for (int phase = 0; phase < 4; phase++) begin
-        for (int situation = 0; situation < SITUATIONS; situation++) begin
+        for (int situation = 0; situation < SHORT_SITUATIONS; situation++) begin
           short_situation.push_back(situation);
           short_width.push_back(widths[w]);
           short_ring_eighth.push_back((2 * phase + w) % EIGHTHS);
@@ -1199,10 +1533,12 @@ module che_ring_reset_tb;
   initial begin
     real limit_us;
     bit recovered;
+    bit random_start;
     string path;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("core_period_ps=%d", core_period_ps));
+    random_start = $test$plusargs("random_start");
     void'($urandom(seed));
 
     // Split the core period into its low and high phases
@@ -1212,9 +1548,9 @@ module che_ring_reset_tb;
     end
     core_low_ps = core_period_ps / 2;
     core_period_ns = core_period_ps / 1000.0;
-    plan_cases();
-    note($sformatf("seed %0d, core period %0d ps, %0d full cases, %0d short pulses", seed, core_period_ps,
-                   full_situation.size(), short_situation.size()));
+    plan_cases(random_start);
+    note($sformatf("seed %0d, core period %0d ps, %0d full cases, %0d short pulses%s", seed, core_period_ps,
+                   full_situation.size(), short_situation.size(), random_start ? ", random start" : ""));
     $display("CASES PLANNED %0d", full_situation.size());
     $display("SHORT PLANNED %0d", short_situation.size());
 
@@ -1226,7 +1562,7 @@ module che_ring_reset_tb;
     if ($isunknown(kernel_words[KERNEL_WORDS - 1])) setup_error({path, " holds fewer than 192 words"});
 
     // Clocks and watchdog
-    limit_us = 500.0 + 30.0 * full_situation.size() + 120.0 * short_situation.size();
+    limit_us = 500.0 + 60.0 * full_situation.size() + 120.0 * short_situation.size();
     void'($value$plusargs("limit_us=%f", limit_us));
     fork
       forever begin
@@ -1249,7 +1585,7 @@ module che_ring_reset_tb;
     end
 
     foreach (full_situation[i]) begin
-      run_full_case(i, full_situation[i], full_ring_eighth[i], full_core_eighth[i], recovered);
+      run_full_case(i, full_situation[i], full_ring_eighth[i], full_core_eighth[i], full_param[i], recovered);
       if (!recovered) begin
         note("ERROR the block did not come back after a restart");
         $display("RING RESET FAIL: %0d of %0d cases failed, run stopped at case %0d: %s", failed_cases,
