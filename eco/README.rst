@@ -1,6 +1,76 @@
 ECOs
 ====
 
+ECO 3
+-----
+
+ECO 3 makes the ring's registers enter reset at the edge at which its port
+gates close. In RTL 2.0, ``u_ring_rst_sync`` loads ``logic_copy`` and
+``port_copy`` from its second stage at the third ``ring_clk`` edge after
+``ring_rst_n`` falls (E3). ``port_copy`` gates ``ring_out_valid`` at once,
+but ``che_ring``'s registers take a synchronous reset from ``logic_copy``,
+so they first take their reset values at E4. A packet that ends at E3 (its
+last data flit at E2) is then still carried out, and a kernel word packet
+raises the core's request with a held word that no reset clears, so the word
+is written into the table (Binnacle-CHE interface, Packets at a ring reset).
+
+The patch (``eco3.patch``) adds the parameter ``LOGIC_ENTERS_WITH_STAGE`` to
+``che_reset_sync``. With it set, as ``che`` sets it for the ring's instance,
+the logic select takes ``logic_copy && stage[1]`` in place of
+``logic_copy``. The registers then take their reset values from E3, and
+they leave reset with ``logic_copy`` as before, so the first header that the
+node takes after the release still arrives at the fourth edge. The pin still
+passes both stages before any logic uses it, and in scan test the select
+still hands the pin straight through. The core's instance keeps the default,
+which is RTL 2.0's logic.
+
+The change needs one AND of two existing nets and no register, so it is a
+metal-only ECO on l9's routed database (``flow/eco3.tcl``). The spare
+``AO22x1`` nearest to the logic select, ``spare_5_0_ao22_0`` (7.8 um away),
+takes the second stage on A1 and the logic copy on A2. Its second term has
+the island's low tie on B1 and keeps the high tie on B2, so it never drives.
+Its output drives the logic select's B2. The script unsets dont_touch on the
+spare, stops if a cell is added, removed, moved or resized, routes only the
+touched nets and writes ``eco3_changes.rpt``, ``eco3_paths.rpt`` and a copy
+of ``spare_cells.txt`` with the used cell marked.
+
+==========================  ====================================================
+file                        use
+==========================  ====================================================
+``eco3.patch``              the RTL change, applied to a copy of ``rtl/`` in
+                            ``build/che/eco3/src``
+``design_eco3.json``,       the patched copy's design files at 680 and 625 ps
+``design_eco3_1600.json``
+``proofs/``                 two-copy proofs of the patched units against RTL 2.0
+                            (``prove_ring_reset.py``)
+``flow/eco3.tcl``           the metal-only change on l9's routed database
+``signoff/che_eco3.toml``,  sign-off of the ECO layout at 680 and 625 ps, with
+``che_eco3_1600.toml``      ``[frozen]`` against l9's final DEF
+==========================  ====================================================
+
+``make eco3-pnr`` applies the patch, runs the ECO stage and the finish stage
+on l9's routed database, and ``make eco3-views`` writes the hand-off views of
+the ECO layout into ``build/che/views/eco3``. ``make signoff`` builds l9 and
+ECO 3 and signs off all four configurations.
+
+Building release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is l9 without ECO 3, signed off as ``che_1600`` and ``che``. Its
+build and sign-off are part of every ``make signoff``, since ``rtl/`` and the
+flow are unchanged. To build it alone at its own commit, clone the repository
+into its own folder beside the locked limits and run:
+
+.. code-block:: sh
+
+   git checkout d59c048
+   rsync -rl --exclude pending LOCK/ .
+   make signoff SIGNOFF_FLAGS=--release
+
+``LOCK`` stands for the folder of locked limits that the sign-off command
+compares against. The run builds l9 and signs it off at both grades in about
+1 h 45 min on four cores.
+
 ECO 2
 -----
 
