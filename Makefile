@@ -158,21 +158,31 @@ POWER_LIMITS ?= signoff/che.limits.toml
 power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_RUN) --limits $(POWER_LIMITS) --out $(BUILD)/power_breakdown.rst
 
-# Every check the project relies on, from a clean build: the layout, the project's own scripts, then sign-off
-# of the one layout at both speed grades, side by side. Every check runs whatever the verdict of another, and
-# the target fails if any one does.
+# Every check the project relies on, from a clean build: layout l9 and ECO 3 on it, the project's own scripts,
+# and sign-off of both layouts at both speed grades. The sign-off runs go two at a time, because four at once
+# would not fit the machine's memory: first l9's, beside the project's checks, then ECO 3's, beside the views
+# check. Every check runs whatever the verdict of another, and the target fails if any one does.
 signoff: clean
-	$(MAKE) gds views
+	$(MAKE) gds views eco3-synth
 	mkdir -p build/signoff
 	status=0; \
 	$(MAKE) -k model-check xprop mutant-proof sram-gate-proof reset-proof short-reset-grades ring-reset-grades \
-	    lane-check retime-proof scan-flush layout-checks equiv views-check || status=1; \
+	    ring-reset-gate lane-check retime-proof scan-flush layout-checks equiv eco3-project-checks \
+	    > build/signoff/checks.log 2>&1 & checks=$$!; \
 	python3 tests/flow/slvt_share.py $(PNR_DIR)/8_final.def || status=1; \
 	$(SIGNOFF_1600) -j $(SIGNOFF_CORES) $(SIGNOFF_1600_FLAGS) > build/signoff/che_1600.log 2>&1 & fast=$$!; \
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/che.log 2>&1 & slow=$$!; \
 	wait $$fast || status=1; \
 	wait $$slow || status=1; \
-	cat build/signoff/che_1600.log build/signoff/che.log; \
+	wait $$checks || status=1; \
+	$(MAKE) views-check > build/signoff/views_check.log 2>&1 & views=$$!; \
+	$(ECO3_1600_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_1600_FLAGS) > build/signoff/che_eco3_1600.log 2>&1 & eco_fast=$$!; \
+	$(ECO3_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/che_eco3.log 2>&1 & eco_slow=$$!; \
+	wait $$eco_fast || status=1; \
+	wait $$eco_slow || status=1; \
+	wait $$views || status=1; \
+	cat build/signoff/checks.log build/signoff/views_check.log build/signoff/che_1600.log build/signoff/che.log \
+	    build/signoff/che_eco3_1600.log build/signoff/che_eco3.log; \
 	exit $$status
 
 # ECO 3: the ring's registers enter reset at the edge at which its port gates close. The patch applies to a copy

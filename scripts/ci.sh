@@ -65,8 +65,25 @@ if [ $code -eq 0 ]; then
         echo "ci: pin check"
         make pin-check > build/ci/pin_check.log 2>&1
         gate pin_check $? "$(tail -1 build/ci/pin_check.log)"
+
+        # Apply ECO 3 to the routed layout and prove its netlist equal to the patched RTL
+        echo "ci: ECO 3 layout and its equivalence"
+        make eco3-pnr PNR_THREADS=8 > build/ci/eco3_layout.log 2>&1
+        gate eco3_layout $? "$(grep -E '^eco3: (cells|nets)' build/ci/eco3_layout.log | tr '\n' ' ')"
+        make eco3-equiv > build/ci/eco3_equiv.log 2>&1
+        gate eco3_equiv $? "$(grep -E '^EQUIV' build/ci/eco3_equiv.log | tail -1)"
     fi
 fi
+
+# Prove the ECO 3 ring reset against RTL 2.0, and check the patched RTL's reset behaviour
+echo "ci: ECO 3 proofs"
+make eco3-proof > build/ci/eco3_proof.log 2>&1
+gate eco3_proof $? "$(grep -E 'RING RESET PROOF' build/ci/eco3_proof.log | tail -1)"
+echo "ci: ECO 3 four-state reset check and ring resets"
+make eco3-xprop > build/ci/eco3_xprop.log 2>&1
+gate eco3_xprop $? "$(tail -1 build/ci/eco3_xprop.log)"
+make eco3-ring-reset-grades > build/ci/eco3_ring_reset.log 2>&1
+gate eco3_ring_reset $? "$(grep -E '^ring_reset: (PASS|FAIL)' build/ci/eco3_ring_reset.log | tr '\n' ' ')"
 
 # Prove the core reset stretch and its width at both grades, and run the short core resets
 echo "ci: reset stretch proofs"
