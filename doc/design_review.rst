@@ -357,9 +357,68 @@ last column names the check or run that covers each row.
        third ``ring_clk`` edge is written, since ``che_ring``'s registers
        enter reset one edge after its ports.
      - minor
-     - Not fixed in release 2.1. The interface states the deviation, and a
-       controller that sends a cut packet again is not affected. The fix is
-       left to a later ECO.
+     - Not fixed in release 2.1, whose interface states the deviation.
+       Release 2.2 fixes it with ECO 3, a metal-only change on l9 in which
+       the ring's registers enter reset with the second stage.
      - ``make ring-reset-grades`` (192 cases at 625 and 680 ps, the 7
        kernel cases that end at that edge listed as expected failures, and
-       shorter pulses recorded).
+       shorter pulses recorded), and on release 2.2 ``make
+       eco3-ring-reset-grades`` and ``make eco3-ring-reset-gate`` with no
+       listed failure.
+   * - E1
+     - A kernel packet to the last node ends at E3 although every flit,
+       served header included, has already left the node, so the controller
+       gets it back whole while release 2.2's node drops it.
+     - moderate
+     - The interface says that a packet ending at E3 or later has no effect
+       at the node, even when it came back whole, and gives the resend
+       window: every packet whose last data flit reaches the node at E2 or
+       later, more than one ``ring_clk`` cycle after the pin falls.
+     - The ring reset test's ``kernel`` and ``handover`` cases at E1, E2 and
+       E3, each recording what came back on ``ring_out`` (whole with the
+       served header at E1 and E2, cut at E3), at both grades and on the
+       routed ECO 3 netlist.
+   * - E2
+     - With both resets falling together, a kernel word taken at E2 is
+       never sampled by the core, whose synchronizer is held in reset, and
+       is lost.
+     - minor
+     - A core reset's rule governs a word in flight: it may or may not be
+       written, and the controller loads it again.
+     - The ring reset test's ``both`` cases (64 phases, both pins low for
+       20 ns): the word was written in 2 and dropped in 62, each accepted
+       and recorded, with every other check passing.
+   * - E3
+     - A proof that holds ``ring_rst_n`` high from a free start, or that asks
+       for RTL 2.0's behaviour through a reset, fails on a correct fix, since
+       the registers now enter reset one edge earlier.
+     - minor
+     - Proof (a) starts from the state of a ring reset of four cycles or
+       more, and proof (b) compares only the actions taken at a packet's end
+       edge, before the acting edge and from it to the release.
+     - ``make eco3-proof``: 13 of 13 jobs as claimed, among them the
+       controls that take the logic's reset from the second stage alone and
+       that leave the pin free after the reset, and RTL 2.0 against its own
+       actions at E3, which all fail.
+   * - E4
+     - The released texts of 2.0 and 2.1 name the wrong packet (last flit at
+       E3 instead of end at E3).
+     - minor
+     - The interface, the integration guide and the README name the packet
+       by its last data flit at E2 and its end at E3, for releases 2.0 and
+       2.1.
+     - The frozen design's listed cases of the ring reset test, each named
+       by its last data flit's edge (E2) and end edge (E3) in its case line:
+       7 ``kernel`` and 4 ``handover`` cases at each grade and on l9's
+       netlist.
+   * - E5
+     - A fallback ECO that adds a ``ring_clk`` register would fail
+       ``cells_added`` at 0, keep ``clock_tree`` and keep ``base_layers``.
+     - minor
+     - The fallback would get its own ``[frozen]`` table and goals. It was
+       not needed: the fix is one AND of two existing nets, built from a
+       spare cell, so ``che_eco3`` and ``che_eco3_1600`` keep the metal-only
+       table.
+     - The ECO 3 run record (spare map, 0 cells added, removed, moved or
+       resized, 5 nets rerouted) and sign-off's frozen check of both
+       configurations.
