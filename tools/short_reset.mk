@@ -50,3 +50,21 @@ ring-reset:
 	    python3 tests/reset/ring_reset.py --out $(RING_RESET_OUT) --seed $(SIM_SEED) --expect $(RING_RESET_EXPECT) \
 	    --timeout $(RING_RESET_TIMEOUT) --period-ps $(RING_RESET_PERIOD_PS) --random-starts $(RING_RESET_RANDOM_STARTS) \
 	    $(RING_RESET_FLAGS) $(if $(RING_RESET_NETLIST),--netlist $(RING_RESET_NETLIST),$(RING_RESET_RTL))
+
+# Ring reset release edge: headers at the second to fourth ring_clk edge after the pin rises
+
+RELEASE_EDGE_RTL_DIR ?= rtl
+RELEASE_EDGE_OUT ?= $(BUILD)/release_edge
+RELEASE_EDGE_PERIOD_NS ?= 0.625
+
+.PHONY: release-edge
+
+release-edge:
+	mkdir -p $(RELEASE_EDGE_OUT)
+	grep -v che_tb.sv tb/che_tb.f | sed 's#^rtl/#$(RELEASE_EDGE_RTL_DIR)/#' > $(RELEASE_EDGE_OUT)/files.f
+	echo tests/reset/che_release_edge_tb.sv >> $(RELEASE_EDGE_OUT)/files.f
+	poppy sim -f $(RELEASE_EDGE_OUT)/files.f --top che_release_edge_tb --seed $(SIM_SEED) +seed=$(SIM_SEED) \
+	    +period_ns=$(RELEASE_EDGE_PERIOD_NS) > $(RELEASE_EDGE_OUT)/run.log 2>&1; \
+	    grep -E '^(FAIL|BENCH)' $(RELEASE_EDGE_OUT)/run.log; \
+	    if [ "$$(tail -1 $(RELEASE_EDGE_OUT)/run.log)" = "BENCH PASS" ]; then echo "release edge: PASS"; \
+	    else echo "release edge: FAIL"; exit 1; fi
