@@ -167,7 +167,7 @@ signoff: clean
 	mkdir -p build/signoff
 	status=0; \
 	$(MAKE) -k model-check xprop mutant-proof sram-gate-proof reset-proof short-reset-grades ring-reset-grades \
-	    ring-reset-gate lane-check retime-proof scan-flush layout-checks equiv eco3-project-checks \
+	    ring-reset-gate release-edge lane-check retime-proof scan-flush layout-checks equiv eco3-project-checks \
 	    > build/signoff/checks.log 2>&1 & checks=$$!; \
 	python3 tests/flow/slvt_share.py $(PNR_DIR)/8_final.def || status=1; \
 	$(SIGNOFF_1600) -j $(SIGNOFF_CORES) $(SIGNOFF_1600_FLAGS) > build/signoff/che_1600.log 2>&1 & fast=$$!; \
@@ -202,7 +202,7 @@ $(ECO3_SRC)/patched: $(STAMP_DIR)/eco3_src
 	touch $@
 
 .PHONY: eco3-src eco3-gds eco3-views eco3-views-check eco3-proof eco3-short-reset-grades eco3-ring-reset-grades
-.PHONY: eco3-ring-reset-gate eco3-request-monitor eco3-project-checks
+.PHONY: eco3-ring-reset-gate eco3-request-monitor eco3-project-checks eco3-release-edge
 eco3-src: $(ECO3_SRC)/patched
 
 # Two-copy proofs of the ring's reset against RTL 2.0
@@ -224,6 +224,13 @@ eco3-ring-reset-grades: $(ECO3_SRC)/patched
 	done; \
 	exit $$status
 
+# Headers at the second to fourth ring_clk edge after a ring reset's release, on the patched RTL at both grades
+eco3-release-edge: $(ECO3_SRC)/patched
+	for period in 0.625 0.68; do \
+	    $(MAKE) release-edge RELEASE_EDGE_RTL_DIR=$(ECO3_SRC)/rtl RELEASE_EDGE_PERIOD_NS=$$period \
+	        RELEASE_EDGE_OUT=$(ECO3_DIR)/release_edge_$$period || exit 1; \
+	done
+
 # The ring reset test on the routed ECO 3 netlist at the 1.6 GHz grade
 eco3-ring-reset-gate:
 	$(MAKE) ring-reset RING_RESET_NETLIST=$(ECO3_PNR_DIR)/che.v RING_RESET_EXPECT=eco3 RING_RESET_PERIOD_PS=625 \
@@ -242,8 +249,8 @@ $(ECO3_PNR_DIR)/che.gds: $(ECO3_PNR_DIR)/8_final.odb flow/gds.py
 # Every project check of ECO 3, each run whatever the verdict of another
 eco3-project-checks:
 	status=0; \
-	$(MAKE) -k eco3-proof eco3-xprop eco3-short-reset-grades eco3-ring-reset-grades eco3-request-monitor \
-	    eco3-checks eco3-equiv eco3-ring-reset-gate || status=1; \
+	$(MAKE) -k eco3-proof eco3-xprop eco3-short-reset-grades eco3-ring-reset-grades eco3-release-edge \
+	    eco3-request-monitor eco3-checks eco3-equiv eco3-ring-reset-gate || status=1; \
 	python3 tests/flow/slvt_share.py $(ECO3_PNR_DIR)/8_final.def || status=1; \
 	exit $$status
 

@@ -84,6 +84,8 @@ make eco3-xprop > build/ci/eco3_xprop.log 2>&1
 gate eco3_xprop $? "$(tail -1 build/ci/eco3_xprop.log)"
 make eco3-ring-reset-grades > build/ci/eco3_ring_reset.log 2>&1
 gate eco3_ring_reset $? "$(grep -E '^ring_reset: (PASS|FAIL)' build/ci/eco3_ring_reset.log | tr '\n' ' ')"
+make eco3-release-edge > build/ci/eco3_release_edge.log 2>&1
+gate eco3_release_edge $? "$(grep -E '^release edge' build/ci/eco3_release_edge.log | tr '\n' ' ')"
 
 # Prove the core reset stretch and its width at both grades, and run the short core resets
 echo "ci: reset stretch proofs"

@@ -80,6 +80,14 @@ model = ["tb/models/fakeram7_128x64.v"]
 name = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.v"]
 
+# The ring's release edge, which the bench never tries, because its controller leaves the four idle cycles that
+# the interface asks for after a ring reset. A header at E3' must be dropped and one at E4' taken. The bench
+# counts outside a release only.
+[[extra_bench]]
+top = "che_release_edge_tb"
+files = ["tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/AO22x1_ASAP7_75t_L.v", "tests/reset/che_release_edge_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
