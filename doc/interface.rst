@@ -283,9 +283,10 @@ cases. After a ring reset every register
 reads its reset value, so write the count, threshold, ``COMMIT`` and
 ``CTRL`` again in any case.
 
-A kernel word whose packet ended by E2 has been taken by the ring, and the
-core writes it whole, even though the ring's request is reset before the core
-acknowledges it. Only a core reset can cut that handover, and then the core
+A kernel word whose packet ended by E2 has been taken by the ring. With the
+core idle, as it is while you load the table (Operation), the core takes the
+word within four ``core_clk`` cycles of the ring's request, before E3, and
+writes it whole. A core reset can still cut that handover, and then the core
 reset's rule applies: the word may or may not be written, so load it again.
 
 The release acts at the third rising edge after ``ring_rst_n`` rises (E3').

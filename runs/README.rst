@@ -309,3 +309,13 @@ otherwise. A dash marks a figure that the run did not produce.
      - 84,025 (synthesis), 891 spare cells in layout
      - 15,334 (sign-off)
      - ``signoff_release_2_1.txt``, ``l9_views_ring_reset.rst``
+   * - l9 + ECO 3, release 2.2 candidate (1638eab to 438a30c), working build
+     - ECO stage and finish on l9's routed database (one spare ``AO22x1`` rewired, 5 nets rerouted, router DRC 0), views, every own check of ECO 3 (proofs, ring reset test on the patched RTL at both grades and on the routed netlist, release edge bench, flat proof, scan flush, layout checks, views check at both grades), whole sign-off of ``che_eco3_1600`` and ``che_eco3`` with ``--record``: SIGNOFF FAIL for both on mutants alone (25 of 30, a new survivor that moves the ring's release one edge), 28 passed, frozen and the ECO goals among them
+     - +12.7 at 625 ps, +67.7 at 680 ps (sign-off)
+     - 0
+     - +6.6 (sign-off, shift FF)
+     - as l9
+     - 0 (router and sign-off DRC)
+     - 84,025 (l9's synthesis), 1 of 891 spare cells used
+     - 15,334 (sign-off)
+     - ``eco3_ring_reset.rst``
