@@ -218,6 +218,14 @@ cannot change, so at a release the score stays 25 of 30. The two items are
 listed in ``signoff/pending``, and release 2.2 is not signed off by the
 command for that reason alone.
 
+With the extra bench in the configuration (commit 438a30c), ``signoff run
+signoff/che_eco3.toml --only design,mutants`` caught 26 of 30 (survivor 12
+among the caught) and 19 of 20 control mutants in 956 s, and noted "83.3% by
+the design's own bench alone, which is what binds at a release". Outside a
+release nothing then fails under the pending row, and sign-off fails the row
+itself ("remove the row"). The row stays, because it records the miss that
+binds the release.
+
 What was not checked
 --------------------
 
