@@ -48,9 +48,18 @@ file                        use
 ``che_eco3_1600.toml``      ``[frozen]`` against l9's final DEF
 ==========================  ====================================================
 
-``make eco3-pnr`` applies the patch, runs the ECO stage and the finish stage
-on l9's routed database, and ``make eco3-views`` writes the hand-off views of
-the ECO layout into ``build/che/views/eco3``. ``make signoff`` builds l9 and
+Sign-off passes every check of both configurations but mutants: the locked
+bench catches 25 of the 30 drawn mutants where 26 are needed, because the new
+survivor (``u_ring_rst_sync.logic_copy`` stuck at 1) only moves the release
+one edge earlier, inside the idle cycles that the locked bench keeps. The
+release edge bench catches it, but counts outside a release only, so both
+items stay in ``signoff/pending`` (ECO 3 run record).
+
+``make eco3-src`` applies the patch to a copy of ``rtl/`` in
+``build/che/eco3/src``, which the simulations, the proofs and the synthesis
+for sign-off's equivalence read. ``make eco3-pnr`` runs the ECO stage and the
+finish stage on l9's routed database, and ``make eco3-views`` writes the
+hand-off views of the ECO layout into ``build/che/views/eco3``. ``make signoff`` builds l9 and
 ECO 3 and signs off all four configurations.
 
 Building release 2.1
