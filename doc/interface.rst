@@ -273,13 +273,12 @@ or ``COMMIT`` is not carried out, a kernel word is not taken, and a read
 holds no ``_HI`` value. A packet that is still passing the node at E3 comes
 back cut.
 
-Send again every packet whose last data flit reaches the node at E2 or
-later, that is more than one ``ring_clk`` cycle after ``ring_rst_n`` falls,
-and every packet sent before the release. A packet whose last data flit
-reaches the node within one cycle after the fall has taken effect. A fall
-close to a ``ring_clk`` edge can be missed by that edge and taken at the next
-one, which moves E1, E2 and E3 one cycle later, and the window covers both
-cases. After a ring reset every register
+Send again every packet whose last data flit reaches the node from E2 up to
+the release, that is more than one ``ring_clk`` cycle after ``ring_rst_n``
+falls. A packet whose last data flit reaches the node within one cycle after
+the fall has taken effect. A fall close to a ``ring_clk`` edge can be missed
+by that edge and taken at the next one, which moves E1, E2 and E3 one cycle
+later, and the window covers both cases. After a ring reset every register
 reads its reset value, so write the count, threshold, ``COMMIT`` and
 ``CTRL`` again in any case.
 
