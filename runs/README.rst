@@ -319,3 +319,13 @@ otherwise. A dash marks a figure that the run did not produce.
      - 84,025 (l9's synthesis), 1 of 891 spare cells used
      - 15,334 (sign-off)
      - ``eco3_ring_reset.rst``
+   * - l9 + ECO 3, release 2.2
+     - rebuilt from a clean clone of 438a30c (l9's DEF and the ECO 3 DEF byte for byte as the working build), views of both layouts, own checks (every one passed), sign-off with the release bars: SIGNOFF PASS for ``che_1600`` (29 passed) and ``che`` (30 passed, faults 8 of 8), SIGNOFF FAIL for ``che_eco3_1600`` (29 passed) and ``che_eco3`` (30 passed, faults 1 of 1) on mutants alone (25 of 30, listed), make exit 2
+     - +12.7 at 625 ps, +67.7 at 680 ps (sign-off)
+     - 0
+     - +6.6 (sign-off, shift FF)
+     - as l9
+     - 0 (router and sign-off DRC)
+     - 84,025 (l9's synthesis), 1 of 891 spare cells used
+     - 15,334 (sign-off)
+     - ``signoff_release_2_2.txt``, ``eco3_ring_reset.rst``

@@ -246,3 +246,15 @@ What was not checked
 * The crossbar check runs on l9's global placement, which the ECO keeps. On
   the final databases of l9 and ECO 3 alike its longest path reads 221.2 um
   against the 200 um that it holds global placement to.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 438a30c, with
+HOME unset, ran from 10:45 to 13:32 UTC (``signoff_release_2_2.txt``). It
+rebuilt l9 and the ECO 3 layout byte for byte as the working build, and every
+project check printed PASS. ``che_1600`` and ``che`` printed SIGNOFF PASS.
+``che_eco3_1600`` (29 passed) and ``che_eco3`` (30 passed, the fault
+``eco3_unpatched`` caught) printed SIGNOFF FAIL on mutants alone, 25 of 30 as
+in the working build.
+
