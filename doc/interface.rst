@@ -95,8 +95,9 @@ An empty record has bit 45 set and every other bit zero. A path at angle
 index i and offset o lies at i + o/8 bins. The records of a grid are written
 into one of two atom lists when the grid ends. The lists swap when the filling
 one is complete and the other has drained, so the core waits only when a whole
-grid's records are still queued behind a stalled ``atom_tready``. That wait
-reaches the pilot stream through the intake buffer.
+grid's records are still queued behind a stalled ``atom_tready``. The core
+then finishes the grid in hand and holds its records until a list is free.
+That wait reaches the pilot stream through the intake buffer.
 
 Register ring
 -------------
@@ -134,9 +135,11 @@ command   length (flits)  action at the addressed node
 
 A write takes effect when the packet ends. A packet of the wrong length, a
 command of 3 to 7 and a kernel word address above 191 are dropped, and set
-``ERROR`` bit 1. A read of a register that is not listed returns 0. After
-``ring_rst_n`` rises, the ring's controller must leave four idle ``ring_clk``
-cycles before the next header.
+``ERROR`` bit 1. A dropped packet sets only bit 1, even a kernel word sent
+with enable on. A dropped read still fills the data flit that follows its
+header but holds no ``_HI`` value. A read of a register that is not listed
+returns 0. After ``ring_rst_n`` rises, the ring's controller must leave four
+idle ``ring_clk`` cycles before the next header.
 
 Registers
 ---------
@@ -148,14 +151,16 @@ addr     name                  access  reset    content
 0x01     ``ATOM_COUNT``        rw      12       bits 3:0 atom count (shadow), bits 15:4 ignored
 0x02     ``THRESH_LO``         rw      0        threshold bits 15:0 (shadow)
 0x03     ``THRESH_HI``         rw      0        threshold bits 31:16 (shadow)
-0x04     ``COMMIT``            w                writing 1 commits the shadow count and threshold
+0x04     ``COMMIT``            w                writing 1 to bit 0 commits the shadow count and
+                                                threshold, bits 15:1 ignored
 0x05     ``ERROR``             rw1c    0        sticky: bit 0 count refused, bit 1 packet dropped,
                                                 bit 2 kernel write refused
 0x10     ``STATUS``            r                bit 0 core in reset, bit 1 core busy, bits 3:2
                                                 stop reason of the last grid, bits 7:4 atoms of
                                                 the last grid, bit 8 committed set not yet taken
                                                 by the core
-0x11     ``FRAMES_DROPPED``    r                dropped grids and discarded runs, saturating
+0x11     ``FRAMES_DROPPED``    r                bits 7:0 dropped grids and discarded runs,
+                                                saturating at 255
 0x12     ``GRIDS_DONE``        r                grids whose last record has left, wrapping
 0x13     ``BANK_CONFLICTS``    r                access groups with two words in one bank,
                                                 saturating
@@ -168,6 +173,9 @@ addr     name                  access  reset    content
 0x1a     ``LANES``             r                lane count
 =======  ====================  ======  =======  ================================================
 
+A register whose row names no bits uses all 16. Other bits that the table
+does not name read 0, and ``COMMIT`` reads 0.
+
 Stop reasons are 0 count, 1 threshold, 2 duplicate and 3 pivot. The count and
 threshold are written to a shadow and take effect together when ``COMMIT`` is
 written. A count of 0 or above 12 is refused: the shadow keeps its old value
@@ -178,8 +186,10 @@ or above the threshold.
 
 Status reads come from a copy in the ring's clock domain that the core renews
 every few ring cycles, so it lags the core by at most 20 ``ring_clk`` cycles.
-A read of a ``_LO`` register holds the matching ``_HI`` value, which the next
-read of that ``_HI`` register returns, so the two halves belong together.
+A read of a ``_LO`` register holds the matching ``_HI`` value, so the two
+halves belong together. Every read of a ``_HI`` register returns the half held
+by the last read of its ``_LO`` register, or 0 if there was none since a reset
+of either domain.
 While the core is in reset, every status register but ``LANES`` reads 0, and
 ``STATUS`` bit 0 reads 1. ``STATUS`` bit 8 clears when the core's side of the
 crossing has copied the committed set, which the sequencer then applies at
@@ -187,7 +197,9 @@ the next grid start.
 
 A kernel word write is taken only while ``CTRL`` enable is 0, the core is not
 busy and no earlier kernel write is still in flight (five to seven ``ring_clk``
-cycles); otherwise it is dropped and sets ``ERROR`` bit 2.
+cycles). Otherwise it is refused and sets ``ERROR`` bit 2. The core counts as
+not busy while it is in reset. A word taken then is written when the reset
+ends, and a further word is refused while the first waits.
 
 The cycle figures are those of the acceptance measurements:
 
@@ -305,12 +317,17 @@ these cases for releases 2.0 and 2.1 (Ring reset test, Expected failures).
 
 ``core_rst_n`` has no minimum width. Any low pulse that the core's first
 synchronizer stage samples at one ``core_clk`` edge is a full core reset. The
-synchronizer then holds the core in reset for at least nine ``core_clk``
-cycles (5.625 ns at 1.6 GHz, 6.12 ns at 1.47 GHz), which is longer than a
-``ring_clk`` period plus the set-up, hold and clock uncertainty of the ring's
-synchronizer and a distortion allowance (5.36 ns), so the ring always sees
-the reset and sends its committed set again. A pulse of nine cycles or more
-leaves reset at the third edge after the pin rises. A pulse that falls
-between two edges is not sampled and has no effect. Release 1.4 held the
-core for eight cycles, which is enough at 1.47 GHz only, and release 1.3
-needs 20 ns on ``core_rst_n``.
+core leaves reset at the later of the ninth ``core_clk`` edge after the reset
+acts and the third edge after the pin rises. A further pulse whose third edge
+comes no later than that release ends the reset at the later of that release
+and the third edge after its own rise, and adds no nine cycles of its own.
+For example, after a pulse sampled at one edge, a second such pulse sampled
+five edges later leaves the release where it was, one sampled nine edges
+later delays it by one edge, and one sampled ten or more edges later starts
+a new reset with nine cycles of its own. The nine cycles (5.625 ns at
+1.6 GHz, 6.12 ns at 1.47 GHz) are longer than a ``ring_clk`` period plus the
+set-up, hold and clock uncertainty of the ring's synchronizer and a
+distortion allowance (5.36 ns), so the ring always sees the reset and sends
+its committed set again. A pulse that falls between two edges is not sampled
+and has no effect. Release 1.4 held the core for eight cycles, which is
+enough at 1.47 GHz only, and release 1.3 needs 20 ns on ``core_rst_n``.

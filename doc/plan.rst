@@ -283,22 +283,28 @@ Cycle budget
 A pass or sweep moves eight points a cycle (four at ``LANES = 4``) through
 address register, macro read, read register, read crossbar, lane stages,
 write crossbar, write register and macro write. From a bank read to the
-updated point's write takes at most 11 cycles, and sweeps are chained on that
-fixed turnaround, so a sweep costs 2048 / LANES + 11 cycles.
+updated point's write takes at most 11 cycles, and a chained pass or sweep
+issues its first read 11 cycles after the last read of the one before, so a
+sweep costs 2048 / LANES + 10 cycles (266 at eight lanes, 522 at four). The
+table estimates a 12-atom grid at eight lanes.
 
 ======================================  =====  ======  ======
 step                                    count  cycles  total
 ======================================  =====  ======  ======
-transform passes                        11     267     2,937
+transform passes                        11     266     2,926
 refinements                             12     30      360
-correlation sweeps                      12     267     3,204
+correlation sweeps                      12     266     3,192
 refits                                  12     300     3,600
-update sweeps (1 + 2 + ... + 11)        66     267     17,622
+update sweeps (1 + 2 + ... + 11)        66     266     17,556
 record writes and drain                 1      40      40
-total at ``LANES = 8``                                 27,763
+estimate at ``LANES = 8``                              27,674
 ======================================  =====  ======  ======
 
-The limit is 32,000 cycles at eight lanes, measured as ``grid_cycles``.
+The design takes 28,254 cycles for a 12-atom grid at ``LANES = 8`` and 50,980
+at ``LANES = 4``. The cycles outside the sweeps grow with the atom index,
+from about 200 at the second atom to about 600 at the twelfth. The limit,
+measured as ``grid_cycles``, is 32,000 cycles at eight lanes and 56,000 at
+four.
 
 Memories
 --------
@@ -369,13 +375,17 @@ registers behind a closed gate still take their synchronous reset. A reset of
 ring register for at least three ring edges, which covers the two
 synchronizer stages of the other domain and one handshake step.
 
-The core's synchronizer also holds its copies low for at least nine core
-cycles after any pulse that its second stage takes, with a thermometer of
-eight flops behind that stage. Nine cycles (5.625 ns at 625 ps) cover a ring
-period, the set-up, hold and uncertainty of the ring's synchronizer and a
-100 ps distortion allowance (5.36 ns), so a core reset of any width reaches
-the ring. Release 1.4 (ECO 2) held them for eight cycles, which covers that
-width at 680 ps only. The ring's synchronizer has no stretch.
+The core's synchronizer also stretches its reset with a thermometer of eight
+flops behind the second stage. The core leaves reset at the later of the
+ninth ``core_clk`` edge after the reset acts and the third edge after the pin
+rises. A further pulse whose third edge comes no later than that release ends
+the reset at the later of that release and the third edge after its own
+rise, and adds no nine cycles of its own. Nine cycles (5.625 ns at 625 ps)
+cover a ring period, the set-up, hold and uncertainty of the ring's
+synchronizer and a 100 ps distortion allowance (5.36 ns), so a core reset of
+any width reaches the ring. Release 1.4 (ECO 2) held the core for eight
+cycles, which covers that width at 680 ps only. The ring's synchronizer has no
+stretch.
 
 Scan and modes
 --------------
