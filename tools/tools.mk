@@ -31,6 +31,7 @@ LIBS = $(SS_LIBS) $(MACRO_LIBS)
 .PHONY: synth unit-% equiv equiv-units pnr $(addprefix pnr-,floorplan pdn place cts route eco finish) sim scan-flush layout-checks xprop request-monitor FORCE
 
 include tools/short_reset.mk
+include tools/benches.mk
 
 # Synthesis, redone when the content of its inputs changes
 STAMP = scripts/stamp
@@ -287,3 +288,95 @@ eco3-xprop: $(ECO3_SRC)/patched
 eco3-equiv: $(ECO3_PNR_DIR)/8_final.odb $(ECO3_SYNTH_DIR)/che.v
 	$(MAKE) equiv BUILD=$(ECO3_DIR) SYNTH_DIR=$(ECO3_SYNTH_DIR) EQUIV_NETLIST=$(ECO3_PNR_DIR)/che.v \
 	    EQUIV_VIA=$(ECO3_SYNTH_DIR)/che.v RTL='$(ECO3_RTL)'
+
+# ECO 4: synthesis of the copy of the RTL with both patches, and the metal-only change on ECO 3's routed database
+ECO4_DIR ?= $(BUILD)/eco4
+ECO4_SRC = $(ECO4_DIR)/src
+ECO4_RTL = $(patsubst rtl/%,$(ECO4_SRC)/rtl/%,$(RTL))
+ECO4_SYNTH_DIR = $(ECO4_DIR)/synth
+ECO4_PNR_DIR = $(ECO4_DIR)/pnr
+ECO4_LOG_DIR = $(ECO4_DIR)/logs
+ECO4_LAYOUT = CHE_RESULTS=$(ECO4_PNR_DIR) CHE_ECO_START=$(ECO3_PNR_DIR) $(LAYOUT)
+
+.PHONY: eco4-synth eco4-pnr eco4-checks eco4-xprop eco4-equiv eco4-clock-table
+
+eco4-synth: $(ECO4_SYNTH_DIR)/che.v
+
+$(STAMP_DIR)/eco4_synth: FORCE $(ECO4_SRC)/patched
+	@$(STAMP) $@ $(ECO4_RTL) constraints/che_func.sdc tools/synth.tcl
+
+$(ECO4_SYNTH_DIR)/che.v: $(STAMP_DIR)/eco4_synth
+	mkdir -p $(ECO4_SYNTH_DIR)
+	SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl che $(ECO4_SYNTH_DIR) constraints/che_func.sdc \
+	    $(ECO4_RTL) 2>&1 | tee $(ECO4_SYNTH_DIR)/synth.log
+	test -s $@
+
+$(STAMP_DIR)/eco4: FORCE $(ECO3_PNR_DIR)/8_final.odb
+	@$(STAMP) $@ $(ECO3_PNR_DIR)/8_final.odb $(ECO3_PNR_DIR)/8_final.spef $(ECO3_PNR_DIR)/scan_chains.txt \
+	    $(ECO3_PNR_DIR)/spare_cells.txt flow/eco4.tcl $(FLOW_COMMON)
+
+$(ECO4_PNR_DIR)/7_eco.odb: $(STAMP_DIR)/eco4
+	mkdir -p $(ECO4_LOG_DIR) $(ECO4_PNR_DIR)
+	$(ECO4_LAYOUT) -log $(ECO4_LOG_DIR)/eco4.log flow/eco4.tcl
+	test -s $@
+
+$(STAMP_DIR)/eco4_finish: FORCE $(ECO4_PNR_DIR)/7_eco.odb
+	@$(STAMP) $@ $(ECO4_PNR_DIR)/7_eco.odb flow/finish.tcl flow/ir_drop.tcl $(FLOW_COMMON)
+
+$(ECO4_PNR_DIR)/8_final.odb: $(STAMP_DIR)/eco4_finish
+	$(ECO4_LAYOUT) -log $(ECO4_LOG_DIR)/finish.log flow/finish.tcl
+	test -s $@
+
+eco4-pnr: $(ECO4_PNR_DIR)/8_final.odb
+
+# Clock table of the ECO 4 views, one corner in each session
+$(ECO4_PNR_DIR)/che_clock.tsv: $(ECO4_PNR_DIR)/8_final.odb flow/clock_reference.tcl constraints/che_func.sdc
+	for corner in ss ff; do \
+	    CLOCK_REFERENCE_CORNER=$$corner CHE_RESULTS=$(ECO4_PNR_DIR) $(LAYOUT) \
+	        -log $(ECO4_LOG_DIR)/clock_reference_$$corner.log flow/clock_reference.tcl || exit 1; \
+	    test -s $(ECO4_PNR_DIR)/che_clock_$$corner.tsv || exit 1; \
+	done
+	{ cat $(ECO4_PNR_DIR)/che_clock_ss.tsv; tail -n +2 $(ECO4_PNR_DIR)/che_clock_ff.tsv; } > $@
+
+eco4-clock-table: $(ECO4_PNR_DIR)/che_clock.tsv
+
+# The project's own layout checks on the ECO 4 layout, as on ECO 3's, with the crossbar check on l9's global
+# placement, which both ECOs keep
+eco4-checks: $(ECO4_PNR_DIR)/8_final.odb
+	$(MAKE) scan-flush SCAN_NETLIST=$(ECO4_PNR_DIR)/che.v SCAN_CHAINS=$(ECO4_PNR_DIR)/scan_chains.txt \
+	    BUILD=$(ECO4_DIR)
+	mkdir -p $(ECO4_LOG_DIR)
+	CHE_RESULTS=$(ECO4_PNR_DIR) CHECK_STAGE=8_final $(LAYOUT) -log $(ECO4_LOG_DIR)/floorplan_check.log \
+	    tests/flow/floorplan_check.tcl
+	CHE_RESULTS=$(ECO4_PNR_DIR) CHECK_STAGE=8_final $(LAYOUT) -log $(ECO4_LOG_DIR)/clock_check.log \
+	    tests/flow/clock_check.tcl
+	CHE_RESULTS=$(PNR_DIR) CHECK_STAGE=4_1_global $(LAYOUT) -log $(ECO4_LOG_DIR)/crossbar_check.log \
+	    tests/flow/crossbar_check.tcl
+
+# Four-state reset check on the copy with both patches
+eco4-xprop: $(ECO4_SRC)/patched
+	mkdir -p $(ECO4_DIR)/xprop
+	grep -v che_tb.sv tb/che_tb.f | sed 's#^rtl/#$(ECO4_SRC)/rtl/#' > $(ECO4_DIR)/xprop/files.f
+	echo tests/xprop/che_xprop_tb.sv >> $(ECO4_DIR)/xprop/files.f
+	poppy sim -f $(ECO4_DIR)/xprop/files.f --top che_xprop_tb --seed $(SIM_SEED) 2>&1 | tee $(ECO4_DIR)/xprop/run.log
+	grep -q '^XPROP PASS' $(ECO4_DIR)/xprop/run.log
+
+# Flat equivalence of the ECO 4 netlist with the RTL with both patches, through that copy's own synthesis
+eco4-equiv: $(ECO4_PNR_DIR)/8_final.odb $(ECO4_SYNTH_DIR)/che.v
+	$(MAKE) equiv BUILD=$(ECO4_DIR) SYNTH_DIR=$(ECO4_SYNTH_DIR) EQUIV_NETLIST=$(ECO4_PNR_DIR)/che.v \
+	    EQUIV_VIA=$(ECO4_SYNTH_DIR)/che.v RTL='$(ECO4_RTL)'
+
+# Scan enable settle time from the pin to every scan enable, one corner in each session, on a routed layout
+SCAN_ENABLE_LAYOUT ?= $(PNR_DIR)
+SCAN_ENABLE_LOG_DIR ?= $(LOG_DIR)
+
+.PHONY: scan-enable-check
+scan-enable-check:
+	mkdir -p $(SCAN_ENABLE_LOG_DIR)
+	status=0; \
+	for corner in ss ff; do \
+	    SCAN_ENABLE_CORNER=$$corner CHE_RESULTS=$(SCAN_ENABLE_LAYOUT) $(LAYOUT) \
+	        -log $(SCAN_ENABLE_LOG_DIR)/scan_enable_$$corner.log tests/flow/scan_enable_check.tcl || status=1; \
+	    grep -E '^scan enable check: (PASS|FAIL)' $(SCAN_ENABLE_LOG_DIR)/scan_enable_$$corner.log || status=1; \
+	done; \
+	exit $$status
