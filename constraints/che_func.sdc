@@ -117,8 +117,9 @@ set_output_delay {*}$core_ref -min 0 $core_scan_outputs
 
 # core_clk: test pins
 if {$che_mode eq "flow"} {
-    # Give the free scan enable no external delay in the flow. It changes only between shift and capture, and
-    # sign-off times it in shift mode, so the flow should not spend area on a func-mode budget it never has.
+    # Give the free scan enable no external delay in the flow. It changes only between shift and capture, so
+    # it has no func-mode budget. No sign-off mode times it, since both hold it by case analysis, and the scan
+    # enable check bounds it instead, from the pin to every scan enable at one shift period.
     set_input_delay {*}$core_ref -max 0 [get_ports {scan_en scan_mode}]
 } else {
     set_input_delay {*}$core_ref -max $core_scan_budget [get_ports {scan_en scan_mode}]
@@ -155,8 +156,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 if {$che_mode eq "flow"} {
     # Leave the scan enable's paths into the ring domain out of the flow's crossing bound. Its input delay
-    # counts from the core clock's mean arrival, so the bound cannot hold, and sign-off never times these
-    # paths, because every sign-off mode holds scan_en by case analysis.
+    # counts from the core clock's mean arrival, so the bound cannot hold. Every sign-off mode holds scan_en
+    # by case analysis, so the scan enable check bounds these paths instead.
     set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 

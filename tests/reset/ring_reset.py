@@ -52,6 +52,7 @@ LATE_REGISTER_RESET = {
 EXPECTED_FAILURES = {
     "frozen": [LATE_REGISTER_RESET],
     "eco3": [],
+    "eco4": [],
 }
 
 
@@ -283,7 +284,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--period-ps", type=int, default=625, help="core_clk period in ps")
     parser.add_argument("--expect", choices=sorted(EXPECTED_FAILURES), default="frozen",
-                        help="list of expected failures: frozen (rtl/, releases 2.0 and 2.1) or eco3 (release 2.2)")
+                        help="list of expected failures: frozen (rtl/, releases 2.0 and 2.1) eco3 (release 2.2) or eco4 (release 2.3)")
     parser.add_argument("--cases", default="tests/cases", help="folder of the kernel table and the cases")
     parser.add_argument("--bench", help=f"testbench to run in place of {BENCH_NAME}")
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds before each simulation is stopped")
