@@ -194,7 +194,8 @@ signoff: clean
 	mkdir -p build/signoff
 	status=0; \
 	$(MAKE) -k model-check xprop mutant-proof sram-gate-proof reset-proof short-reset-grades ring-reset-grades \
-	    ring-reset-gate release-edge lane-check retime-proof scan-flush layout-checks equiv eco4-project-checks \
+	    ring-reset-gate release-edge lane-check retime-proof scan-flush layout-checks scan-enable-check equiv \
+	    eco4-project-checks \
 	    > build/signoff/checks.log 2>&1 & checks=$$!; \
 	python3 tests/flow/slvt_share.py $(PNR_DIR)/8_final.def || status=1; \
 	$(SIGNOFF_1600) -j $(SIGNOFF_CORES) $(SIGNOFF_1600_FLAGS) > build/signoff/che_1600.log 2>&1 & fast=$$!; \
@@ -345,6 +346,11 @@ eco4-ring-reset-gate:
 eco4-request-monitor: $(ECO4_SRC)/patched
 	$(MAKE) request-monitor BUILD=$(ECO4_DIR) REQUEST_RTL_DIR=$(ECO4_SRC)/rtl
 
+# The scan enable settle time on the ECO 4 layout
+.PHONY: eco4-scan-enable-check
+eco4-scan-enable-check: $(ECO4_PNR_DIR)/8_final.odb
+	$(MAKE) scan-enable-check SCAN_ENABLE_LAYOUT=$(ECO4_PNR_DIR) SCAN_ENABLE_LOG_DIR=$(ECO4_LOG_DIR)
+
 eco4-gds: $(ECO4_PNR_DIR)/che.gds
 
 $(ECO4_PNR_DIR)/che.gds: $(ECO4_PNR_DIR)/8_final.odb flow/gds.py
@@ -355,7 +361,8 @@ $(ECO4_PNR_DIR)/che.gds: $(ECO4_PNR_DIR)/8_final.odb flow/gds.py
 eco4-project-checks:
 	status=0; \
 	$(MAKE) -k eco3-proof eco4-xprop eco4-short-reset-grades eco4-ring-reset-grades eco4-release-edge \
-	    eco4-port-benches eco4-request-monitor eco4-checks eco4-equiv eco4-ring-reset-gate || status=1; \
+	    eco4-port-benches eco4-request-monitor eco4-checks eco4-scan-enable-check eco4-equiv eco4-ring-reset-gate \
+	    || status=1; \
 	python3 tests/flow/slvt_share.py $(ECO4_PNR_DIR)/8_final.def || status=1; \
 	exit $$status
 

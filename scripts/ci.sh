@@ -66,26 +66,33 @@ if [ $code -eq 0 ]; then
         make pin-check > build/ci/pin_check.log 2>&1
         gate pin_check $? "$(tail -1 build/ci/pin_check.log)"
 
-        # Apply ECO 3 to the routed layout and prove its netlist equal to the patched RTL
-        echo "ci: ECO 3 layout and its equivalence"
-        make eco3-pnr PNR_THREADS=8 > build/ci/eco3_layout.log 2>&1
-        gate eco3_layout $? "$(grep -E '^eco3: (cells|nets)' build/ci/eco3_layout.log | tr '\n' ' ')"
-        make eco3-equiv > build/ci/eco3_equiv.log 2>&1
-        gate eco3_equiv $? "$(grep -E '^EQUIV' build/ci/eco3_equiv.log | tail -1)"
+        # Bound the scan enable from the pin to every scan and test enable at both corners
+        echo "ci: scan enable check"
+        make scan-enable-check PNR_THREADS=4 > build/ci/scan_enable.log 2>&1
+        gate scan_enable $? "$(grep -E '^scan enable check: (PASS|FAIL)' build/ci/scan_enable.log | sort -u | tr '\n' ' ')"
+
+        # Apply ECO 3 and ECO 4 to the routed layout and prove ECO 4's netlist equal to the patched RTL
+        echo "ci: ECO 3 and ECO 4 layouts and ECO 4's equivalence"
+        make eco4-pnr PNR_THREADS=8 > build/ci/eco4_layout.log 2>&1
+        gate eco4_layout $? "$(grep -E '^eco[34]: (cells|nets)' build/ci/eco4_layout.log | tr '\n' ' ')"
+        make eco4-equiv > build/ci/eco4_equiv.log 2>&1
+        gate eco4_equiv $? "$(grep -E '^EQUIV' build/ci/eco4_equiv.log | tail -1)"
     fi
 fi
 
-# Prove the ECO 3 ring reset against RTL 2.0, and check the patched RTL's reset behaviour
+# Prove the ECO 3 ring reset against RTL 2.0, and check the reset behaviour of the RTL with both patches
 echo "ci: ECO 3 proofs"
 make eco3-proof > build/ci/eco3_proof.log 2>&1
 gate eco3_proof $? "$(grep -E 'RING RESET PROOF' build/ci/eco3_proof.log | tail -1)"
-echo "ci: ECO 3 four-state reset check and ring resets"
-make eco3-xprop > build/ci/eco3_xprop.log 2>&1
-gate eco3_xprop $? "$(tail -1 build/ci/eco3_xprop.log)"
-make eco3-ring-reset-grades > build/ci/eco3_ring_reset.log 2>&1
-gate eco3_ring_reset $? "$(grep -E '^ring_reset: (PASS|FAIL)' build/ci/eco3_ring_reset.log | tr '\n' ' ')"
-make eco3-release-edge > build/ci/eco3_release_edge.log 2>&1
-gate eco3_release_edge $? "$(grep -E '^release edge' build/ci/eco3_release_edge.log | tr '\n' ' ')"
+echo "ci: ECO 4 four-state reset check, ring resets and port benches"
+make eco4-xprop > build/ci/eco4_xprop.log 2>&1
+gate eco4_xprop $? "$(tail -1 build/ci/eco4_xprop.log)"
+make eco4-ring-reset-grades > build/ci/eco4_ring_reset.log 2>&1
+gate eco4_ring_reset $? "$(grep -E '^ring_reset: (PASS|FAIL)' build/ci/eco4_ring_reset.log | tr '\n' ' ')"
+make eco4-release-edge > build/ci/eco4_release_edge.log 2>&1
+gate eco4_release_edge $? "$(grep -E '^release edge' build/ci/eco4_release_edge.log | tr '\n' ' ')"
+make eco4-port-benches > build/ci/eco4_port_benches.log 2>&1
+gate eco4_port_benches $? "$(grep -E '^(abort stall|status reset|set reset): (PASS|FAIL)' build/ci/eco4_port_benches.log | tr '\n' ' ')"
 
 # Prove the core reset stretch and its width at both grades, and run the short core resets
 echo "ci: reset stretch proofs"
