@@ -422,3 +422,54 @@ last column names the check or run that covers each row.
      - The ECO 3 run record (spare map, 0 cells added, removed, moved or
        resized, 5 nets rerouted) and sign-off's frozen check of both
        configurations.
+   * - P1
+     - Behind the abort record that waits after a core reset, the atom
+       lists are read into six places where five are free, so record 1 of a
+       grid of six or more is lost and record 5 is sent twice.
+     - major
+     - Release 2.3 (ECO 4) stops the reads at an occupancy of five while the
+       abort record waits.
+     - ``make eco4-port-benches`` (abort stall bench: ``atom_tready`` held
+       low for 14 delays and stalls, counts 6, 8 and 12, at both grades),
+       which fails 7 of 14 trials on release 2.2 and passes on release 2.3,
+       and the fault ``eco4_abort_unpatched``.
+   * - P2
+     - After a ring reset the status copy returns, for about two ring
+       cycles, the values that the core held when the reset began.
+     - moderate
+     - Release 2.3 runs the ring's status request synchronizer and
+       acknowledge through the ring reset, and the interface states that the
+       copy reads 0 until the core renews it, within 20 ``ring_clk`` cycles
+       of the release.
+     - The status reset bench (``FRAMES_DROPPED`` after resets of 30 us to
+       20 ns, ``GRIDS_DONE``), which fails 7 of 11 trials on release 2.2 and
+       passes on release 2.3, and the fault ``eco4_status_unpatched``.
+   * - P3
+     - The same cause on the set crossing: after a core reset the core takes
+       the set that the ring sent before the reset, for about 15 ns until the
+       resend arrives. No grid can start that soon, so the ports do not show
+       it.
+     - minor
+     - Release 2.3 runs the core's set request synchronizer and acknowledge
+       through the core reset. The kernel word crossing keeps its stated rule.
+     - The set reset bench, whose watch of the core's copy of the set fails
+       2 of 9 trials on release 2.2 and passes on release 2.3, and the fault
+       ``eco4_set_unpatched``.
+   * - P4
+     - ``scan_en`` is held by case analysis in both sign-off modes, so no
+       run bounded its delay to the scan and test enables, while the func
+       constraints said that sign-off timed it.
+     - moderate
+     - The constraints' comment is corrected, and the scan enable check
+       bounds the pin at one shift period (5 ns) to all 18,764 enables at SS
+       and FF. The integration guide gives the figure.
+     - ``make scan-enable-check`` on l9 and ECO 4 (worst 461.2 ps at SS,
+       286.1 ps at FF), shown failing at a 300 ps bound and without
+       parasitics.
+   * - P5
+     - The README held the four-lane block's cell count against the
+       eight-lane estimate.
+     - minor
+     - The cells row holds 84,025 against about 57,000 at ``LANES = 4`` and
+       lists the miss as open.
+     - Reading of the statement of work and the first synthesis record.

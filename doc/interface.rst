@@ -186,6 +186,9 @@ or above the threshold.
 
 Status reads come from a copy in the ring's clock domain that the core renews
 every few ring cycles, so it lags the core by at most 20 ``ring_clk`` cycles.
+After a ring reset the copy reads 0 until the core first renews it, within
+20 ``ring_clk`` cycles of the release, and never a value from before the
+reset.
 A read of a ``_LO`` register holds the matching ``_HI`` value, so the two
 halves belong together. Every read of a ``_HI`` register returns the half held
 by the last read of its ``_LO`` register, or 0 if there was none since a reset
@@ -246,7 +249,8 @@ reset           effect
                 a packet in flight. The core finishes its grid with the set
                 it holds, and the reset values then cross to it.
                 The core starts no grid after a core reset until it has
-                taken the ring's committed set again. The ring sends its set
+                taken the ring's committed set again, which is the set
+                committed last. The ring sends its set
                 again after every ring reset and every core reset, and a set
                 in flight is held in registers that no reset changes, so the
                 core never copies a word that is changing.

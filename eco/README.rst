@@ -1,6 +1,86 @@
 ECOs
 ====
 
+ECO 4
+-----
+
+ECO 4 repairs two faults at the ports of release 2.2 and one cause that the
+ports do not show. It is a second metal-only change, made on ECO 3's routed
+database, so release 2.3 is l9 with ECO 3 and ECO 4.
+
+* Atom stream. After a core reset the abort record holds output slot 0 until
+  it is taken, but ``che_atom_out`` issues reads of the draining list while
+  ``occupancy``, which counts the four-entry queue and both slots, is below
+  six. While the abort record waits only five places are free, so a sixth
+  record overwrote record 1 in the queue and record 5 was sent twice. The
+  reads now stop at an occupancy of five while ``abort_pending`` is set.
+* Status copy. The ring's reset cleared ``mirror_ack`` and the request
+  synchronizer, but not the core's raised request, so after the release the
+  ring copied the snapshot that the core had taken as the reset began. The
+  request synchronizer now runs through a ring reset, and ``mirror_ack``
+  follows it in reset too, so every request raised before the release is
+  acknowledged in reset and never copied. The core renews the copy within a
+  round trip after the release.
+* Committed set. The same cause acted on the set crossing in a core reset:
+  the core's acknowledge cleared while the ring's request stood, so after the
+  release the core took the set that the ring had sent before the reset, for
+  about 15 ns until the resend arrived. The core's request synchronizer and
+  ``config_ack`` now run through a core reset in the same way. No grid could
+  start in those 15 ns, because the intake discards up to the first
+  ``pilot_tlast`` after a core reset, so this one showed only inside the
+  block.
+
+The kernel word crossing keeps its rule: a word taken by the ring while the
+core is in reset is written when the reset ends (Binnacle-CHE interface,
+Registers).
+
+The patch (``eco4.patch``) applies on top of ``eco3.patch``. The change needs
+no register, so it is metal-only (``flow/eco4.tcl``):
+
+* Six two-input gates in front of the synchronizer stages and acknowledges
+  take the nearest island's tie on their reset input, high for an AND2 and
+  low for a NOR2, so each flop takes its data through reset.
+* Six spares of island 13_4, 10.9 um from the read tracker's AND3, form the
+  full flag (``abort_pending``, occupancy bits 0 and 2, not bit 1) and gate
+  the issue where synthesis spread it: the space check into the AND3 that
+  loads the read tracker, list enables and read address, and into the drain
+  flag's update, and the gated drain flag into the occupancy sum and carry
+  and the read address hold.
+
+The script finds every net by the pins of named registers, stops if a cell is
+added, removed, moved or resized or a gate is not of the expected kind, routes
+only the touched nets and writes ``eco4_changes.rpt``, ``eco4_paths.rpt`` and
+a copy of ``spare_cells.txt`` with the used cells marked.
+
+==========================  ====================================================
+file                        use
+==========================  ====================================================
+``eco4.patch``              the RTL change on top of ``eco3.patch``, applied to
+                            a copy of ``rtl/`` in ``build/che/eco4/src``
+``design_eco4.json``,       the patched copy's design files at 680 and 625 ps
+``design_eco4_1600.json``
+``flow/eco4.tcl``           the metal-only change on ECO 3's routed database
+``signoff/che_eco4.toml``,  sign-off of the ECO 4 layout at 680 and 625 ps,
+``che_eco4_1600.toml``      with ``[frozen]`` against l9's final DEF and the
+                            three port benches as extra benches
+==========================  ====================================================
+
+``make eco4-src`` applies both patches to a copy of ``rtl/``, ``make
+eco4-pnr`` runs the ECO 4 stage and the finish stage on ECO 3's routed
+database, and ``make eco4-views`` writes the hand-off views into
+``build/che/views/eco4``. ``make signoff`` builds l9, ECO 3 and ECO 4 and
+signs off l9 and ECO 4 at both grades.
+
+Building release 2.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is l9 with ECO 3 alone, signed off as ``che_eco3_1600`` and
+``che_eco3``. To build it at its own commit, clone the repository into its
+own folder beside the locked limits and run the release target at commit
+89907d2 (tag ``v2.2``), as for release 2.1 below. ``eco3.patch``,
+``flow/eco3.tcl`` and the ECO 3 configurations stay in the tree, since ECO 4
+is made on ECO 3's database.
+
 ECO 3
 -----
 
@@ -56,11 +136,10 @@ release edge bench catches it, but counts outside a release only, so both
 items stay in ``signoff/pending`` (ECO 3 run record).
 
 ``make eco3-src`` applies the patch to a copy of ``rtl/`` in
-``build/che/eco3/src``, which the simulations, the proofs and the synthesis
-for sign-off's equivalence read. ``make eco3-pnr`` runs the ECO stage and the
-finish stage on l9's routed database, and ``make eco3-views`` writes the
-hand-off views of the ECO layout into ``build/che/views/eco3``. ``make signoff`` builds l9 and
-ECO 3 and signs off all four configurations.
+``build/che/eco3/src``, which the proofs and the synthesis for ECO 3's
+equivalence read. ``make eco3-pnr`` runs the ECO stage and the finish stage
+on l9's routed database, and ``make eco3-views`` writes the hand-off views of
+the ECO 3 layout into ``build/che/views/eco3``.
 
 Building release 2.1
 ~~~~~~~~~~~~~~~~~~~~
