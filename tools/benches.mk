@@ -21,13 +21,13 @@ SET_RESET_PERIOD_NS ?= 0.625
 SET_RESET_OUT ?= $(BUILD)/set_reset
 
 # Run a bench on an RTL folder and pass it only on a last line of BENCH PASS, so that a compile error, a
-# missing log or a time-out fails. Arguments are the bench, the RTL folder, the core period in ns, the output
+# missing log or a time-out fails. The run's line is not echoed, since it holds both verdict lines. Arguments are the bench, the RTL folder, the core period in ns, the output
 # folder and the name in the verdict line.
 define bench_run
 	mkdir -p $(4)
 	grep -v che_tb.sv tb/che_tb.f | sed 's#^rtl/#$(2)/#' > $(4)/files.f
 	echo tests/ports/$(1).sv >> $(4)/files.f
-	timeout $(BENCH_TIMEOUT) poppy sim -f $(4)/files.f --top $(1) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	@timeout $(BENCH_TIMEOUT) poppy sim -f $(4)/files.f --top $(1) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
 	    +seed=$(SIM_SEED) +period_ns=$(3) > $(4)/run.log 2>&1; \
 	    grep -E '^(FAIL|BENCH)' $(4)/run.log || tail -3 $(4)/run.log; \
 	    if [ "$$(tail -1 $(4)/run.log)" = "BENCH PASS" ]; then echo "$(5): PASS"; \
