@@ -81,10 +81,11 @@ model = ["tb/models/fakeram7_128x64.v"]
 name = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.v"]
 
-# The ring's release edge, the atom stream behind a waiting abort record, the status copy after a ring reset
-# and the committed set after a core reset, which the bench never tries: its controller leaves the four idle
-# cycles after a ring reset, never holds atom_tready low across a core reset, reads no status after a ring reset
-# and commits no set in a core reset. The benches count outside a release only.
+# The ring's release edge, the atom stream behind a waiting abort record and the status copy after a ring reset,
+# which the bench never tries: its controller leaves the four idle cycles after a ring reset, never holds
+# atom_tready low across a core reset and reads no status after a ring reset. The benches count outside a release
+# only. The set reset bench is a project check alone, because it reads the core's copy of the set by its
+# hierarchical name, which the mutants' builds do not keep.
 [[extra_bench]]
 top = "che_release_edge_tb"
 files = ["tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/AO22x1_ASAP7_75t_L.v", "tests/reset/che_release_edge_tb.sv"]
@@ -98,11 +99,6 @@ plusargs = ["+seed=1"]
 [[extra_bench]]
 top = "che_status_reset_tb"
 files = ["tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/AO22x1_ASAP7_75t_L.v", "tests/ports/che_status_reset_tb.sv"]
-plusargs = ["+seed=1"]
-
-[[extra_bench]]
-top = "che_set_reset_tb"
-files = ["tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/AO22x1_ASAP7_75t_L.v", "tests/ports/che_set_reset_tb.sv"]
 plusargs = ["+seed=1"]
 
 [[inserted]]
