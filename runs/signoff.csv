@@ -79,3 +79,35 @@ che_eco3_1600,setup_slack_ns,0.01272
 che_eco3_1600,synth_cells,84688
 che_eco3_1600,timed_endpoints,77429
 che_eco3_1600,wire_length_um,755021
+che_eco4,bench_bank_conflicts,0
+che_eco4,bench_grid_cycles,50980
+che_eco4,bench_pass_efficiency_pct,100
+che_eco4,cell_area_um2,15333.6
+che_eco4,core_area_um2,40431.6
+che_eco4,die_area_um2,42587.4
+che_eco4,excepted_endpoints,5576
+che_eco4,exceptions,10
+che_eco4,hold_slack_ns,0.006499
+che_eco4,max_delays_ns,5.68
+che_eco4,period_ns,0.68
+che_eco4,power_mw,96.7728
+che_eco4,setup_slack_ns,0.0673
+che_eco4,synth_cells,85712
+che_eco4,timed_endpoints,77429
+che_eco4,wire_length_um,755175
+che_eco4_1600,bench_bank_conflicts,0
+che_eco4_1600,bench_grid_cycles,50980
+che_eco4_1600,bench_pass_efficiency_pct,100
+che_eco4_1600,cell_area_um2,15333.6
+che_eco4_1600,core_area_um2,40431.6
+che_eco4_1600,die_area_um2,42587.4
+che_eco4_1600,excepted_endpoints,5576
+che_eco4_1600,exceptions,10
+che_eco4_1600,hold_slack_ns,0.006499
+che_eco4_1600,max_delays_ns,5.625
+che_eco4_1600,period_ns,0.625
+che_eco4_1600,power_mw,104.832
+che_eco4_1600,setup_slack_ns,0.0123
+che_eco4_1600,synth_cells,85712
+che_eco4_1600,timed_endpoints,77429
+che_eco4_1600,wire_length_um,755175
