@@ -329,3 +329,13 @@ otherwise. A dash marks a figure that the run did not produce.
      - 84,025 (l9's synthesis), 1 of 891 spare cells used
      - 15,334 (sign-off)
      - ``signoff_release_2_2.txt``, ``eco3_ring_reset.rst``
+   * - l9 + ECO 3 + ECO 4, release 2.3 candidate (85771ca to 57b3163), working build
+     - ECO 4 stage and finish on ECO 3's routed database (6 spares of island 13_4 and 11 design cells rewired, 23 nets rerouted, router DRC 0), every own check of ECO 4 (port benches, ring reset test on the patched RTL and the routed netlist, flat proof, layout and scan enable checks), sign-off of ``che_eco4_1600`` and ``che_eco4``: 28 passed each, frozen and the ECO goals among them, failed on record (then written with ``--record``), faults (then 3 of 3) and mutants (25 of 30 at a release, listed)
+     - +12.3 at 625 ps, +67.3 at 680 ps (sign-off)
+     - 0
+     - +6.5 (sign-off, shift FF)
+     - as l9
+     - 0 (router and sign-off DRC)
+     - 85,712 (patched RTL's synthesis), 7 of 891 spare cells used
+     - 15,334 (sign-off)
+     - ``eco4_ports_resets.rst``

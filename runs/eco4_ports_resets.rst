@@ -110,6 +110,41 @@ passed in the working build of commit eda699c:
 ``l9``, ECO 3 and ECO 4 rebuilt byte for byte after the constraints' comment
 changed (final DEF md5 2c1665f7..., 125c83f3... and 3db1051a...).
 
+Sign-off in the working build
+-----------------------------
+
+``che_eco4`` and ``che_eco4_1600`` include the locked limits of their grade,
+with ``[frozen]`` against l9's final DEF and the goals of ECO 3 but for
+``nets_rerouted``, bounded at 31: the 28 nets that the two changes move and
+three for the router's repairs. Both passed 28 checks. Three items failed:
+
+* record, since neither configuration had a row yet. A run with
+  ``--record`` of bench, size, placement, routing, power, slack, constrained
+  and exceptions then passed every one and wrote the rows.
+* faults (``che_eco4``): the port bench targets echoed their command line,
+  which holds both verdict lines, so the clean copy seemed to fail. With the
+  line silent the three faults passed 3 of 3.
+* mutants: the set reset bench, an extra bench then, did not build in the
+  mutants' copies, which keep no hierarchical name of the core's set copy.
+  Without it, mutants caught 26 of 30 with the extra benches and 25 of 30 on
+  the locked bench alone (83.3 %, bar 85 %). The release edge bench alone
+  catches ``u_ring_rst_sync.logic_copy`` stuck at 1, as for ECO 3, so the
+  items are listed in ``signoff/pending`` for a release.
+
+========================  ==============  ==============  ==============  ==============
+figure                    l9, 625 ps      ECO 4, 625 ps   l9, 680 ps      ECO 4, 680 ps
+========================  ==============  ==============  ==============  ==============
+setup at SS               +12.7 ps        +12.3 ps        +67.7 ps        +67.3 ps
+hold at FF, shift         +6.6 ps         +6.5 ps         +6.6 ps         +6.5 ps
+workload power            104.83 mW       104.83 mW       96.77 mW        96.77 mW
+grid cycles               50,980          50,980          50,980          50,980
+nets rerouted             -               28              -               28
+========================  ==============  ==============  ==============  ==============
+
+The worst setup path is the same at both grades (``scan_in[4]`` to
+``u_refit.product_qq[25]``). Pass efficiency stays at 100 % and bank
+conflicts at 0.
+
 Scan enable
 -----------
 
