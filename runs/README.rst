@@ -339,3 +339,13 @@ otherwise. A dash marks a figure that the run did not produce.
      - 85,712 (patched RTL's synthesis), 7 of 891 spare cells used
      - 15,334 (sign-off)
      - ``eco4_ports_resets.rst``
+   * - l9 + ECO 3 + ECO 4, release 2.3
+     - rebuilt from a clean clone of 57b3163 (l9's, ECO 3's and ECO 4's DEFs byte for byte as the working build), views of l9 and ECO 4, own checks (every one passed), sign-off with the release bars: SIGNOFF PASS for ``che_1600`` (29 passed) and ``che`` (30 passed, faults 8 of 8), SIGNOFF FAIL for ``che_eco4_1600`` (29 passed) and ``che_eco4`` on mutants alone (25 of 30, listed), make exit 2
+     - +12.3 at 625 ps, +67.3 at 680 ps (sign-off)
+     - 0
+     - +6.5 (sign-off, shift FF)
+     - as l9
+     - 0 (router and sign-off DRC)
+     - 84,025 (l9's synthesis), 7 of 891 spare cells used
+     - 15,334 (sign-off)
+     - ``signoff_release_2_3.txt``, ``eco4_ports_resets.rst``
